@@ -1,0 +1,435 @@
+LAMBARENE-ECP specification
+===========================
+
+LAMBARENE-ECP is the streaming electron-counting sector engine of a 4D-STEM
+camera processor. One copy owns a 128 x 128-pixel sector of a 512 x 512
+direct-electron sensor read at 200,000 frames/s. The chip arrays sixteen
+copies, four by four, abutted east to west. Every cycle of the 1.0 GHz core
+clock the block corrects four pixels, finds electron events in 3 x 3 windows,
+updates each pixel's offset, variance and event count, and streams events and
+count maps out of its north edge.
+
+Ports, registers and word layouts are in the interface guide. This page says
+what the block computes from them, how it is built and where it sits.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Quantity
+     - Format
+     - Raw value
+   * - code
+     - unsigned 12.0
+     - C, 0 to 4095
+   * - offset
+     - unsigned 10.4
+     - O, 0 to 16383 (value O/16)
+   * - variance
+     - unsigned 6.4
+     - V, 0 to 1023 (value V/16)
+   * - count
+     - unsigned 8.0
+     - 0 to 255
+   * - gain
+     - unsigned 1.7
+     - G, 0 to 255 (value G/128), one per column
+   * - tau
+     - unsigned 4.4
+     - T, 0 to 255 (value T/16)
+   * - k
+     - integer
+     - 3 to 8
+   * - residual
+     - signed 13.0
+     - R, -4095 to 4095 (-4096 is the reserved halo code)
+
+Below, `>>>` is an arithmetic right shift (it rounds toward minus infinity),
+and sat(x, lo, hi) clamps x to [lo, hi].
+
+Normal operation
+----------------
+
+Frames and rows
+~~~~~~~~~~~~~~~
+
+A frame is 130 rows of 32 beats. Frame rows 1 to 128 are the sector's own rows
+0 to 127 (own row r is frame row r+1). Frame row 0 and frame row 129 are the
+overlap rows. They belong to the sectors above and below, and are read so that
+the windows of own rows 0 and 127 are complete. Overlap rows are corrected and
+flagged like any row, and their edge pixels go out on the halo ports, but they
+never raise an event and never update statistics.
+
+Correction
+~~~~~~~~~~
+
+Every pixel (frame row j, column c) is corrected with the statistics of own row
+sat(j-1, 0, 127) and column c, as they stood when the frame started. Frame row
+0 therefore uses own row 0's statistics and frame row 129 uses own row 127's.
+
+::
+
+   d = 16*C - O                       (signed, -16383 to 65520)
+   P = d * G                          (signed)
+   q = P >>> 11,  f = P - q*2048      (0 <= f < 2048)
+   R' = q + 1        if f > 1024
+        q + (q & 1)  if f = 1024      (ties to even)
+        q            otherwise
+   R = sat(R', -4096, 4095)
+
+The pixel is a candidate when R > 0 and 256*R*R > T*V. With T = 0 every
+positive residual is a candidate.
+
+Windows and events
+~~~~~~~~~~~~~~~~~~
+
+The window of own pixel (r, c) holds frame rows r to r+2 and columns c-1 to
+c+1. Column -1 is the west halo (the west neighbour's column 127 of the same
+frame row) and column 128 the east halo (the east neighbour's column 0). A halo
+value that holds the reserved code counts as residual 0 without a candidate,
+and marks the window as a halo-error window.
+
+Pixels in a window are ordered by address: frame row first, then column, from
+-1 to 128. Pixel p is an event when it is a candidate and, for every other
+pixel q of its window, R(q) < R(p), or R(q) = R(p) and q has the higher
+address. Ties therefore go to the lower address. All nine pixels take part in
+the comparison, candidates or not.
+
+The cluster sum of an event is the sum of R over the candidates of its window,
+saturated to 65535. A window is quiet when it holds no candidate.
+
+In learn mode no event is made and every window counts as quiet.
+
+Decision order
+~~~~~~~~~~~~~~
+
+Each window is decided when its last input has arrived. The completing beat of
+window (r, c) is in frame row r+2: beat (c+1) div 4 for columns 1 to 126, and
+beat 31 for columns 127 and 0. Column 0 needs the west neighbour's column 127
+of frame row r+2, which arrives after that row ends, so it is decided last in
+its row. Events leave in decision order:
+
+- own rows in ascending order;
+- in a row, columns 1 to 127 in ascending order, then column 0.
+
+At most two events fit into four adjacent columns, so at most three events are
+decided in one cycle.
+
+Statistics update
+~~~~~~~~~~~~~~~~~
+
+Each decided window updates its centre pixel. A pass is a normal pass or a
+dump pass (see Count maps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Window
+     - Offset and variance
+     - Count
+   * - event
+     - unchanged
+     - normal pass: min(count+1, 255); dump pass: 1
+   * - quiet
+     - updated as below
+     - normal pass: unchanged; dump pass: 0
+   * - neither
+     - unchanged
+     - normal pass: unchanged; dump pass: 0
+
+::
+
+   O' = sat(O + ((16*C - O) >>> k), 0, 16383)
+   V' = sat(V + ((16*R*R - V) >>> k), 0, 1023)
+
+C and R are the pixel's code and residual in this frame. A halo-error window
+(column 0 or 127, with the reserved code in any of its three halo values)
+keeps its offset and variance, and updates its count as in the table.
+
+Count maps
+~~~~~~~~~~
+
+The core counts the frames whose events are in the counts (the batch count,
+0 after `rst_n`). A frame is a dump pass when, at its start, the batch count is
+at least N. A dump pass sends the count of every own pixel, as it stood when
+the frame started, on the count stream (one beat for each input beat of frame
+rows 1 to 128), and its write-backs store the counts of the table above, so its
+own events start the next batch. After a dump pass the batch count is 1, after
+a normal pass it grows by one (up to 255). With N = 1 every frame but the first
+after `rst_n` is a dump pass.
+
+Settings and commit
+~~~~~~~~~~~~~~~~~~~
+
+tau, k, N, learn and the 128 gains are written into shadow registers on `pclk`.
+Setting COMMIT copies the whole set into the core's working registers at the
+next frame start, as the interface guide states. A frame runs with one set
+from its first beat to its trailer, even when frames arrive back to back and
+the end of one frame overlaps the start of the next in the pipeline. Inside the
+core a frame-start token travels with the first beat, and each stage takes the
+new values when the token reaches it.
+
+Trailer
+~~~~~~~
+
+After the last event of a frame the packer writes the trailer. It holds the
+frame number, the events written and dropped, and the frame's error, halo
+error, learn and dump bits. Every frame that the core processes gets a
+trailer, an aborted one too.
+
+Special cases
+-------------
+
+Frame errors
+~~~~~~~~~~~~
+
+The interface guide lists the frame errors and their error positions. Beats up
+to the error position are used as usual. Windows whose completing beat lies at
+or after the error position are not decided: they raise no event and change no
+statistics. The frame ends at the error, its trailer has the error bit set,
+STATUS.FRAME_ERROR is set, and both halo outputs carry the reserved code until
+the next frame replaces them. A dump pass that ends early sends only the count
+beats of the beats it used, then a closing beat. Counts of pixels that were
+written back before the error are then lost to the collector, which must treat
+that batch as damaged.
+
+Halo errors
+~~~~~~~~~~~
+
+A window that uses the reserved code from a neighbour is still decided, with
+the halo column as a quiet column of residual 0. Its offset and variance are
+kept, the trailer's halo-error bit is set and STATUS.HALO_ERROR is set.
+
+Reset and start-up
+~~~~~~~~~~~~~~~~~~
+
+Each reset pin is asynchronous at the pin and passes through its own two-flop
+reset synchronizer. Every register is reset synchronously from there.
+
+After `rst_n` the core clears every statistics word (offset, variance and
+count to 0) in 256 cycles, sets CORE_READY, and ignores the input until the
+first commit has been applied. A frame start that arrives before then is
+ignored with its whole frame: no trailer, no frame number. The first frame
+start after the commit takes the committed set and is frame 0.
+
+`presetn` resets only the APB side. The interface guide gives the outcome of
+each reset alone, and of requests that meet a reset.
+
+Status events
+~~~~~~~~~~~~~
+
+Sticky status events cross from the core by toggle synchronizers. A bit is set
+in STATUS within 4 `pclk` cycles plus 4 `clk` cycles after its cause: the
+frame's trailer, written or lost, for FRAME_ERROR and HALO_ERROR, each dropped
+event for EVENT_DROPPED, each lost trailer for TRAILER_LOST, and a beat outside
+a frame for FRAME_ERROR.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Job
+   * - `pixel_input`
+     - Registers the stream at the notch edge, counts beats, rows and frames, checks the marks.
+   * - `stat_bank` (8)
+     - Wrapper of `fakeram7_256x256`. Own row r lives in bank r mod 8, at word (r div 8)*16 + w, which holds columns 8w to 8w+7.
+   * - `bank_scheduler`
+     - One correction read per word as the row arrives, the update read and write-back of the previous row in its own bank. A read wins a collision, and the write waits one cycle in its register.
+   * - `correction_lane` (4)
+     - Difference, multiply, rounding, saturation, square and candidate test for column 4b+i.
+   * - `line_buffer` (2)
+     - Wrapper of `fakeram7_64x256`. Holds the previous two rows' residual, flag and code (208 of 256 bits a word) in four row slots used in turn, alternate rows in alternate macros, and a copy of own row 127's statistics for frame row 129.
+   * - `window_builder`
+     - The 3 x 3 windows from the current row, two line-buffer rows and the halo stores.
+   * - `event_resolver`
+     - Maximum test, cluster sum and quiet test.
+   * - `stat_update` (4)
+     - Offset, variance and count update, dump clearing.
+   * - `halo_port`
+     - Edge residual and flag out once per row, three-row stores of each neighbour's edge column in.
+   * - `event_packer`
+     - FIFO of `EVENT_FIFO_DEPTH` words, up to three writes a cycle and one read, and the trailer.
+   * - `count_stream`
+     - Count beats of a dump pass.
+   * - `apb_regfile`, `core_config`
+     - APB4 slave with shadow registers on `pclk`; the commit handshake and working registers on `clk`.
+   * - `clock_gate`, `bit_sync`, `reset_sync`
+     - Wrappers of the kit's clock-gating cell and of the synchronizers.
+
+Statistics word
+~~~~~~~~~~~~~~~
+
+A 256-bit statistics word holds 8 pixels. Pixel p of the word (column 8w+p)
+sits at bits [32p+31:32p]: offset in [13:0], variance in [23:14] and count in
+[31:24].
+
+Pipeline
+~~~~~~~~
+
+About ten stages separate the input register from the event FIFO: bank read,
+bank data register, difference, two multiply and round stages, square and
+compare (the residual register that feeds the halo), window register, event
+test and cluster sum, and FIFO write. The halo output register follows the
+residual register, so a halo value leaves 8 cycles after its beat, and the
+neighbour's window register takes it 3 cycles after the residual register. The
+update path adds a read, an update stage and a write register. Each bank sees
+at most two accesses in any two beats: a correction read of its own row, or an
+update read and a write-back of the row before.
+
+Own row 127 is written back while frame row 129 arrives, so bank 7 cannot serve
+row 129's correction reads. Its statistics come from a copy written into spare
+line-buffer words while row 127's words are read. Row 129 itself is never
+written to the line buffer.
+
+The window of column 0 waits for the west halo. The data that its window and
+write-back need (the word's 208 bits and columns 0 and 1 of the three rows) is
+held in registers as it passes, and is not read again from the line buffer,
+whose slot the next frame may already be using.
+
+Event FIFO depth
+~~~~~~~~~~~~~~~~
+
+`EVENT_FIFO_DEPTH` may lie from 16 to 31 words. It was planned at 24 and is set
+from the cell count of the first synthesis. Throughput stays at four pixels a
+cycle at any depth: the depth only sets how long a burst of events can
+outlast back-pressure before events are dropped.
+
+Clocks and test
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Clock
+     - `func`
+     - `shift`
+     - Drives
+   * - `clk`
+     - 1.0 ns
+     - 10.0 ns
+     - Datapath, banks, line buffers, core side of every crossing
+   * - `pclk`
+     - 5.0 ns
+     - 10.0 ns
+     - APB slave, shadow registers, request side of the commit handshake
+
+The clocks are asynchronous. Every crossing is a two-flop synchronizer, or
+data held stable and qualified by one, and its delay is bounded by one core
+period. Clock gates cover register groups that load on an enable (gain words,
+FIFO entries, gather registers and valid-gated stages), and take `scan_en` as
+their test enable.
+
+The clock tree keeps insertion at or below 350 ps and skew at or below 80 ps
+over every sink, SRAM clock pins included. SRAM clock pins sit 20 to 40 ps
+ahead of the registers that drive them, because the SRAMs need 50 ps of hold
+and their inputs have over 500 ps of setup to spare. The port registers of each
+edge hang on one leaf buffer near that edge, close to the mean arrival.
+
+Scan is full and muxed. Chains 0 to 6 hold the `clk` flops and chain 7 the
+`pclk` flops, with no lockup latch. Each chain starts near the west edge
+(`scan_in[j]`) and ends near the east edge (`scan_out[j]`), and none ends on a
+synchronizer's first stage. In `shift` both clocks run at 100 MHz from the
+tester.
+
+Timing targets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Target
+   * - Corners
+     - SS 0.63 V 100 C for setup, FF for hold, 5% OCV early and late
+   * - Uncertainty
+     - setup 30 ps on `clk`, 150 ps on `pclk`; hold 8 ps
+   * - Halo ports
+     - input and output 500 ps of the cycle, minimum 0
+   * - Pixel input
+     - input 400 ps
+   * - Events and counts
+     - input and output 550 ps
+   * - APB
+     - input and output 2.0 ns
+   * - Scan ports in `shift`
+     - 50% of the period
+   * - Clock tree
+     - insertion at most 350 ps, skew at most 80 ps
+   * - Cells
+     - SLVT at most 32%, LVT unrestricted
+
+The halo budget splits one cycle between two abutted copies: each copy spends
+500 ps from its register to its pin or from its pin to its register. The
+minimum delay of 0 on halo and scan ports makes each copy repair hold on its
+own side of the abutment, since a neighbour's clock can arrive early.
+
+Floorplan
+---------
+
+The outline is an L: a bounding box about 1.3:1 wide to tall, whose southwest
+notch takes 35% of the width and 40% of the height. The notch holds the lane
+receiver of the chip and carries no cells, rows, supply wires or signal wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Region
+     - Contents
+   * - South edge of the east leg
+     - Banks 0 to 3 in one row, pin sides paired across two channels
+   * - North edge, east part
+     - Banks 4 to 7 in one row, pin sides paired across two channels
+   * - Band between the bank rows
+     - Input register, correction lanes, bank scheduler, update units, window and resolver, with both line buffers at its west end by the window
+   * - Top band above the notch
+     - APB slave, configuration and gain table, event packer and count stream, under their north pins
+   * - West and east edges, above the notch
+     - Halo and scan pins and their registers
+
+Pins:
+
+- Halo and scan pins sit on the west and east edges at identical offsets, so
+  that abutted copies connect with no routing: `halo_e_out[i]` at the offset
+  of `halo_w_in[i]`, `halo_w_out[i]` at that of `halo_e_in[i]`, and
+  `scan_out[j]` at that of `scan_in[j]`. All of them lie in the part of the
+  west edge above the notch.
+- Pixel input pins sit on the notch's two inner edges.
+- Events, counts, APB, clocks, resets and `scan_en` sit on the north edge.
+
+Macros keep R0 or MY, so that their M4 pins face their channel. Signals route
+on M1 to M6, and M7 stays free for the chip's routes over the array.
+
+Sizes
+~~~~~
+
+The SRAM footprints come from their LEF views: 33.25 x 84.0 um for each bank
+and 33.25 x 46.8 um for each line buffer, 25,456 um2 in all. With about
+10,000 um2 of standard cells and 53% starting utilization, the L needs
+(10,000 + 25,456) / 0.53 = 66,900 um2. A box of 318 x 245 um less a notch of
+111 x 98 um gives 67,000 um2. Two bank rows of 84 um leave a band of 77 um
+between them for the datapath, and four banks of 33.25 um with two channels
+fit the east leg's 207 um. These figures are replaced by those of the first
+synthesized netlist with scan flops, and then frozen with the RTL.
+
+Power
+~~~~~
+
+The grid has M1 and M2 rails, M5 and M6 straps, and grids over the SRAMs from
+their M4 pins. Its block pins are the M6 straps. The chip's M8 straps lie over
+block M6 straps at most 25 um apart and land on them through via stacks at
+most 25 um apart, as the integration notes state. The static drop limit of
+2.5% per rail is shared because the drops add: the block takes 1.25% from the
+via stacks down, and the chip's grid above them the other 1.25%. For the drop
+analysis each bank dissipates 3 mW and each line buffer 1 mW, about 50 mW for
+the block at the typical corner.
