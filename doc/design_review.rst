@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed once before design work, against the requirements
+alone. Each finding below shows a case that fails under the first plan, and
+the fix that the specification now carries. The last column names the bench
+run or flow run that shows the fix working. A run marked as planned has not
+been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Frames back to back. Settings copied at the next frame's first beat
+       also reach the last flags of frame row 129 and about 33 decisions and
+       write-backs of own row 127, including the deferred column 0. On a dump
+       pass the tail write-backs of bank 7 are cleared before the next frame
+       reads them out.
+     - Settings travel with a frame-start token. Gain and tau switch with the
+       first beat; the resolver, update and packer stages switch with the new
+       frame's first window.
+     - Bench runs `config` (tau, k and learn changed between back-to-back
+       frames) and `dump_n2` (events in own row 127 at columns 0 to 7 and 92
+       to 127).
+   * - R2
+     - high
+     - N = 1 and a pixel with an event in every frame. The dump pass sends the
+       count and writes 0, losing the frame's own event, so every later map is
+       zero.
+     - A dump pass writes back 1 for an event and 0 otherwise.
+     - Bench runs `dump_n1` (four frames or more) and `dump_n2`.
+   * - R3
+     - medium
+     - Gains applied from the cycle that they are written. A full reload over
+       APB outlasts the idle time between frames, so a frame is corrected with
+       mixed gains at a cycle that no model can predict. tau, k, N and learn
+       can be taken half-updated.
+     - Shadow registers on `pclk` for every setting, and a commit bit that
+       copies the whole set at the next frame start. A shadow write while a
+       commit is pending ends with `pslverr`.
+     - Bench run `config` (commits near the last and the first beat of a
+       frame, shadow write while pending).
+   * - R4
+     - medium
+     - After `rst_n` the core clears the banks and takes the next frame start
+       before software has loaded gains, tau and learn. With offset and
+       variance at zero every positive residual is a candidate, the FIFO
+       overflows and nothing is learned.
+     - The core ignores the input after the clearing sweep until the first
+       commit has been applied.
+     - Bench run `reset_core` (`rst_n` alone in mid-frame, a beat and a
+       COMMIT write in the first cycle after it, then a commit).
+   * - R5
+     - low
+     - Row slots chosen by row number (130 mod 4 = 2) put the next frame's
+       row 0 into the slot of row 128, while own row 127's deferred column 0
+       still needs row 128's first word and row 129's first two columns.
+     - The slot pointer advances once per stored row. The deferred window and
+       write-back take their data from registers loaded as the words pass.
+     - Bench runs `dump_n2` and `workload` (back-to-back frames with events
+       and quiet windows at own row 127, column 0).
+   * - R6
+     - low
+     - A one-cycle gap in one copy's input shifts its halo by a cycle, and the
+       neighbour takes the wrong row's edge pixel for every column-0 window
+       for the rest of the frame, unflagged.
+     - A row's beats are consecutive. A gap, a wrong row length or a
+       misplaced mark is a frame error: the copy flags the frame and sends the
+       reserved halo code until the next frame start. A copy that receives it
+       treats the column as quiet, keeps its edge statistics and flags its
+       frame.
+     - Two-copy bench `pair` (gap injected into one copy) and bench run
+       `frame_error`.
+   * - R7
+     - high
+     - The plan gave the block the whole 2.5% static drop below the chip's
+       via stacks. The drops add, and a grid topped at M6, fed every 50 um,
+       drops 3 to 4% by itself.
+     - The block's share is 1.25%. The chip's M8 straps lie over block M6
+       straps at most 25 um apart, with via stacks at most 25 um apart along
+       them.
+     - Sign-off `ir` with sources only at the stated via stacks (planned with
+       the first routed database).
+   * - R8
+     - high
+     - Halo and scan ports with a single 0.5 ns delay let each copy assume
+       that the neighbour's data changes late. Timed flat across two copies
+       at FF, register to pin to register misses hold by 16 to 54 ps.
+     - Halo and scan ports carry a minimum delay of 0, so each copy repairs
+       hold at its own pins. The port registers of an edge share one leaf
+       buffer near the mean arrival.
+     - Constraints `func.sdc` (minimum 0 on halo and scan ports); two copies
+       timed flat at SS and FF (planned from the first clock tree on).
+   * - R9
+     - medium
+     - SRAMs need 50 ps of hold. Clocked up to 80 ps after the registers that
+       drive them, each of about 2,600 inputs needs about five hold buffers.
+     - SRAM clock pins sit 20 to 40 ps ahead of their driving registers,
+       inside the 80 ps skew window; their inputs have over 500 ps of setup
+       to spare.
+     - Clock tree report of SRAM pin arrivals and the hold buffer count at
+       each stage (planned with the first clock tree).
+   * - R10
+     - medium
+     - Registering every bank and line-buffer bus at both ends costs about
+       10,000 flops, and the outline used Liberty areas for the SRAMs. The L
+       comes out 9% larger than planned.
+     - One AND-OR select and one register per read port, one broadcast write
+       register, registers beside a macro only where placement needs them.
+       The outline uses the SRAMs' LEF footprints and the first synthesized
+       netlist with scan flops.
+     - First synthesis cell and area count in the run table.
