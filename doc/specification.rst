@@ -197,6 +197,15 @@ beats of the beats it used, then a closing beat. Counts of pixels that were
 written back before the error are then lost to the collector, which must treat
 that batch as damaged.
 
+A frame start soon after a frame error can meet the old frame's last
+write-backs. A write-back lands 17 cycles after the completing beat of its
+window. If the next frame starts within 16 cycles of an error in frame row 2
+or early in frame row 3, its frame row 0 reads own row 0 before the write-backs
+of the old frame's last decided windows: a correction read of a beat captured
+at most 15 cycles after the completing beat of a window of the same pixel
+returns the statistics from before that window's update. Only frame row 0 can
+meet this, and only after a frame error.
+
 Halo errors
 ~~~~~~~~~~~
 
@@ -246,7 +255,7 @@ Structure
    * - `correction_lane` (4)
      - Difference, multiply, rounding, saturation, square and candidate test for column 4b+i.
    * - `line_buffer` (2)
-     - Wrapper of `fakeram7_64x256`. Holds the previous two rows' residual, flag and code (208 of 256 bits a word) in four row slots used in turn, alternate rows in alternate macros, and a copy of own row 127's statistics for frame row 129.
+     - Wrapper of `fakeram7_64x256`. Holds the previous two rows' residual, flag and code (208 of 256 bits a word) in four row slots used in turn, alternate rows in alternate macros.
    * - `window_builder`
      - The 3 x 3 windows from the current row, two line-buffer rows and the halo stores.
    * - `event_resolver`
@@ -284,10 +293,12 @@ update path adds a read, an update stage and a write register. Each bank sees
 at most two accesses in any two beats: a correction read of its own row, or an
 update read and a write-back of the row before.
 
-Own row 127 is written back while frame row 129 arrives, so bank 7 cannot serve
-row 129's correction reads. Its statistics come from a copy written into spare
-line-buffer words while row 127's words are read. Row 129 itself is never
-written to the line buffer.
+The update read of a word is made in the same cycle as the correction read of
+the row after it, and its data is held until the window is decided. Own row
+127 is written back while frame row 129 arrives, and frame row 129 is corrected
+with own row 127's statistics: both reads ask for the same word of bank 7 in
+the same cycle, so one read serves both, before that word's write-back. Row
+129 itself is never written to the line buffer.
 
 The window of column 0 waits for the west halo. The data that its window and
 write-back need (the word's 208 bits and columns 0 and 1 of the three rows) is

@@ -1,0 +1,25 @@
+include = "signoff/lambarene_ecp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/lambarene_ecp.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# Functional mode and scan shift
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Behavioural models of the SRAMs; the kit ships none for the 64x256
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
