@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed once before design work, against the requirements
-alone. Each finding below shows a case that fails under the first plan, and
+The plan was reviewed before design work, against the requirements alone,
+and its changes were reviewed again in the same way once the RTL had made them
+(R11 to R13). Each finding below shows a case that fails under the first plan, and
 the fix that the specification now carries. The last column names the bench
 run or flow run that shows the fix working. A run marked as planned has not
 been made yet.
@@ -117,3 +118,33 @@ been made yet.
        The outline uses the SRAMs' LEF footprints and the first synthesized
        netlist with scan flops.
      - First synthesis cell and area count in the run table.
+   * - R11
+     - high
+     - Window register at E+10, with column 0 decided in the same cycle as the
+       windows that beat 31 completes. Residual 100 at columns 0, 123, 125
+       and 127 of one row, zero elsewhere, gives four events in one cycle,
+       one more than the packer takes.
+     - Column 0 is decided one cycle after the row's other windows, which the
+       next row's first windows (columns 1 and 2, at most one event) never
+       meet.
+     - Planned: a targeted case with events at columns 0, 123, 125 and 127 of
+       one row.
+   * - R12
+     - high
+     - Word 15's write-back and the deferred word 0's write-back land in the
+       same cycle in the same bank, in every row, on a single-port macro.
+     - Word 0 is written one cycle after word 15. The next row reads other
+       banks in that cycle.
+     - Every multi-frame bench run: a lost word-0 write shows in the next
+       frame's `halo_w_out` values, which are checked on every row.
+   * - R13
+     - medium
+     - The first rule for a frame start soon after a frame error counted from
+       each pixel's window, but write-backs land a word at a time, and word 0
+       only after column 0. An error at frame row 2, beat 17, with the next
+       frame starting at once, gives frame row 0 old words where the rule
+       promised updated ones.
+     - The specification states that the outcome is free word by word within
+       48 cycles after an error in frame row 2 or 3, and that a frame ending
+       at an error writes word 0 back with column 0 as it was read.
+     - Not covered by the bench (listed as open in the README).

@@ -115,7 +115,8 @@ its row. Events leave in decision order:
 - own rows in ascending order;
 - in a row, columns 1 to 127 in ascending order, then column 0.
 
-At most two events fit into four adjacent columns, so at most three events are
+At most two events fit into four adjacent columns. Column 0 is decided one
+cycle after the windows that beat 31 completes, so at most three events are
 decided in one cycle.
 
 Statistics update
@@ -198,13 +199,14 @@ written back before the error are then lost to the collector, which must treat
 that batch as damaged.
 
 A frame start soon after a frame error can meet the old frame's last
-write-backs. A write-back lands 17 cycles after the completing beat of its
-window. If the next frame starts within 16 cycles of an error in frame row 2
-or early in frame row 3, its frame row 0 reads own row 0 before the write-backs
-of the old frame's last decided windows: a correction read of a beat captured
-at most 15 cycles after the completing beat of a window of the same pixel
-returns the statistics from before that window's update. Only frame row 0 can
-meet this, and only after a frame error.
+write-backs of own row 0. They are written a word at a time, about 17 cycles
+after the word's last window is completed, and word 0 only after column 0. A
+frame that ends at an error writes word 0 back with its decided columns and
+column 0 as it was read. If the next frame starts within 48 cycles after an
+error in frame row 2 or 3, each word that its frame row 0 reads may come from
+before or after the old frame's write-back of that word: the outcome is free,
+word by word. Only frame row 0 can meet this, and only after a frame error.
+The model takes the words as written, and the bench does not cover this case.
 
 Halo errors
 ~~~~~~~~~~~
@@ -298,7 +300,9 @@ the row after it, and its data is held until the window is decided. Own row
 127 is written back while frame row 129 arrives, and frame row 129 is corrected
 with own row 127's statistics: both reads ask for the same word of bank 7 in
 the same cycle, so one read serves both, before that word's write-back. Row
-129 itself is never written to the line buffer.
+129 itself is never written to the line buffer. Word 0 of a row is written back
+one cycle after word 15, once column 0 has been decided, so a bank never gets
+two writes in one cycle.
 
 The window of column 0 waits for the west halo. The data that its window and
 write-back need (the word's 208 bits and columns 0 and 1 of the three rows) is
