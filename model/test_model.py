@@ -1,0 +1,292 @@
+#!/usr/bin/env python3
+# Reference model self-test
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from lambarene_model import (  # noqa: E402
+    BEATS, COLUMNS, FRAME_BEATS, FRAME_ROWS, RESERVED_HALO, Attempt, Copy, FifoWord, Settings, Stimulus,
+    correct, count_word, event_word, halo_decode, halo_encode, halo_is_reserved, is_candidate,
+    parse_stream, simulate_fifo, trailer_word, update_offset, update_variance,
+)
+
+
+# Helpers
+
+def flat_codes(dark=300):
+    return [[dark] * COLUMNS for _ in range(FRAME_ROWS)]
+
+
+def make_attempt(codes, used=FRAME_BEATS, kind="complete"):
+    attempt = Attempt(1000, [None] * FRAME_BEATS, [0] * FRAME_BEATS)
+    for index in range(used):
+        row, beat = divmod(index, BEATS)
+        word = 0
+        for lane in range(4):
+            word |= codes[row][4 * beat + lane] << (12 * lane)
+        attempt.beat_cycle[index] = 1000 + index
+        attempt.data[index] = word
+    attempt.used = used
+    attempt.kind = kind
+    attempt.end_cycle = 1000 + used
+    if kind != "complete":
+        attempt.error_cycle = 1000 + used
+    return attempt
+
+
+def settled_copy(dark=300, variance=1023):
+    copy = Copy("test")
+    for row in range(128):
+        copy.offsets[row] = [16 * dark] * COLUMNS
+        copy.variances[row] = [variance] * COLUMNS
+    return copy
+
+
+def run_frame(copy, codes, settings=None, west=None, east=None, used=FRAME_BEATS, kind="complete"):
+    settings = settings or Settings()
+    attempt = make_attempt(codes, used, kind)
+    codes_seen, residuals, flags = copy.correct(attempt, settings)
+    west = west or [0] * FRAME_ROWS
+    east = east or [0] * FRAME_ROWS
+    result = copy.resolve(attempt, settings, codes_seen, residuals, flags, west, east)
+    copy.finish_frame(attempt, result)
+    return result
+
+
+# Correction
+
+def test_correction_exact():
+    assert correct(300, 4800, 128) == 0
+    assert correct(310, 4800, 128) == 10
+    assert correct(310, 4800, 64) == 5
+
+
+def test_correction_ties_to_even():
+    # 16*C - O of 8, 24, -8 and -24 put the product exactly half-way at gain 1.0
+    assert correct(300, 4792, 128) == 0
+    assert correct(300, 4776, 128) == 2
+    assert correct(300, 4808, 128) == 0
+    assert correct(300, 4824, 128) == -2
+    assert correct(300, 4791, 128) == 1
+
+
+def test_correction_saturation():
+    assert correct(4095, 0, 255) == 4095
+    assert correct(0, 16383, 255) == -2040
+    assert correct(4095, 0, 0) == 0
+
+
+def test_candidate_threshold():
+    assert is_candidate(8, 16, 1023)
+    assert not is_candidate(7, 16, 1023)
+    assert not is_candidate(1, 16, 16)
+    assert is_candidate(1, 0, 1023)
+    assert not is_candidate(0, 0, 0)
+    assert not is_candidate(-5, 0, 0)
+    assert not is_candidate(31, 255, 1023)
+    assert is_candidate(32, 255, 1023)
+
+
+# Statistics update
+
+def test_offset_update():
+    assert update_offset(4800, 310, 4) == 4810
+    assert update_offset(4800, 299, 4) == 4799
+    assert update_offset(4799, 299, 4) == 4798
+    assert update_offset(1, 0, 3) == 0
+    offset = 0
+    for expected in (8190, 15356, 16383):
+        offset = update_offset(offset, 4095, 3)
+        assert offset == expected
+    assert update_offset(0, 8 * 321, 3) == 16 * 321
+
+
+def test_variance_update():
+    assert update_variance(1023, 24, 4) == 1023
+    assert update_variance(0, 2, 3) == 8
+    assert update_variance(100, 0, 3) == 87
+    assert update_variance(0, 4095, 8) == 1023
+
+
+# Windows and events
+
+def test_tie_goes_to_lower_address():
+    copy = settled_copy()
+    codes = flat_codes()
+    codes[11][40] = 400
+    codes[11][41] = 400
+    result = run_frame(copy, codes)
+    assert [(row, column) for row, column, _, _ in result.events] == [(10, 40)]
+    assert result.events[0][2] == 100
+    assert result.events[0][3] == 200
+
+
+def test_tie_across_halo():
+    copy = settled_copy()
+    codes = flat_codes()
+    codes[11][0] = 400
+    codes[21][0] = 400
+    codes[31][127] = 400
+    west = [0] * FRAME_ROWS
+    east = [0] * FRAME_ROWS
+    west[11] = halo_encode(100, 1)
+    west[22] = halo_encode(100, 1)
+    east[31] = halo_encode(100, 1)
+    result = run_frame(copy, codes, west=west, east=east)
+    found = [(row, column, cluster) for row, column, _, cluster in result.events]
+    assert (10, 0, 200) not in found
+    assert (20, 0, 200) in found
+    assert (30, 127, 200) in found
+
+
+def test_decision_order():
+    copy = settled_copy()
+    codes = flat_codes()
+    for row, column in ((6, 0), (6, 10), (6, 127), (4, 50)):
+        codes[row][column] = 500
+    result = run_frame(copy, codes)
+    assert [(row, column) for row, column, _, _ in result.events] == [(3, 50), (5, 10), (5, 127), (5, 0)]
+
+
+def test_reserved_halo_is_quiet_zero():
+    copy = settled_copy()
+    codes = flat_codes()
+    codes[41][0] = 301
+    codes[41][5] = 301
+    west = [0] * FRAME_ROWS
+    west[41] = RESERVED_HALO
+    result = run_frame(copy, codes, settings=Settings(tau=0xFF), west=west)
+    assert result.halo_error
+    assert copy.offsets[40][0] == 4800
+    assert copy.offsets[40][5] == 4801
+    assert halo_is_reserved(0x3000)
+
+
+def test_learn_updates_every_window():
+    copy = settled_copy()
+    codes = flat_codes()
+    codes[11][40] = 400
+    result = run_frame(copy, codes, settings=Settings(learn=1, k=4))
+    assert result.events == []
+    assert copy.offsets[10][40] == 4800 + 100
+    assert copy.counters[10][40] == 0
+
+
+def test_counts_and_dump_pass():
+    copy = settled_copy()
+    codes = flat_codes()
+    codes[11][40] = 400
+    run_frame(copy, codes, settings=Settings(frames=3))
+    run_frame(copy, codes, settings=Settings(frames=3))
+    assert copy.counters[10][40] == 2
+    result = run_frame(copy, flat_codes(), settings=Settings(frames=2))
+    assert result.dump
+    assert len(result.counts) == 4096
+    assert result.counts[10 * BEATS + 10] == (count_word([2, 0, 0, 0]), 0)
+    assert result.counts[-1][1] == 1
+    assert copy.counters[10][40] == 0
+
+
+def test_dump_pass_keeps_own_event():
+    copy = settled_copy()
+    codes = flat_codes()
+    codes[11][40] = 400
+    copy.batch = 1
+    result = run_frame(copy, codes, settings=Settings(frames=1))
+    assert result.dump
+    assert copy.counters[10][40] == 1
+    assert copy.batch == 1
+
+
+def test_aborted_frame():
+    copy = settled_copy()
+    codes = flat_codes()
+    codes[7][53] = 400
+    codes[7][56] = 400
+    copy.batch = 1
+    used = 8 * BEATS + 14
+    result = run_frame(copy, codes, settings=Settings(frames=1), used=used, kind="gap")
+    assert [(row, column) for row, column, _, _ in result.events] == [(6, 53)]
+    assert len(result.counts) == used - BEATS + 1
+    assert result.counts[-1] == (0, 1)
+    assert result.error
+
+
+# Words and halo values
+
+def test_word_layouts():
+    assert event_word(127, 1, 4095, 65535, 0xBEEF) == 0x7F02FFFFFFF0BEEF
+    assert event_word(3, 127, 100, 300, 7) == 0x03FE064012C00007
+    assert trailer_word(3, 20, 5, True, False, True, False) == 0xD000000500140003
+    assert halo_encode(-4096, 0) == RESERVED_HALO
+    assert halo_encode(100, 1) == 0x2064
+    assert halo_decode(0x3FFF) == (-1, 1)
+
+
+# Stream marks
+
+def stream(beats):
+    stimulus = Stimulus()
+    for _ in range(4):
+        stimulus.append(rst_n=0)
+    for valid, first, last in beats:
+        stimulus.append(valid=valid, first=first, last=last)
+    return stimulus
+
+
+def frame_marks(rows, limit=None):
+    beats = []
+    for row in range(rows):
+        for beat in range(BEATS):
+            beats.append((1, 1 if row == 0 and beat == 0 else 0, 1 if beat == BEATS - 1 else 0))
+    return beats[:limit]
+
+
+def test_stream_errors():
+    attempts, _ = parse_stream(stream(frame_marks(3, 70) + [(0, 0, 0)]))
+    assert (attempts[0].kind, attempts[0].used) == ("gap", 70)
+    marks = frame_marks(2)
+    marks[40] = (1, 0, 1)
+    attempts, _ = parse_stream(stream(marks))
+    assert (attempts[0].kind, attempts[0].used) == ("early_tlast", 40)
+    marks = frame_marks(2)
+    marks[63] = (1, 0, 0)
+    attempts, _ = parse_stream(stream(marks))
+    assert (attempts[0].kind, attempts[0].used) == ("missing_tlast", 63)
+    attempts, _ = parse_stream(stream(frame_marks(2, 64) + frame_marks(1, 1) + [(0, 0, 0)] * 3))
+    assert (attempts[0].kind, attempts[0].used) == ("frame_start", 64)
+    attempts, loose = parse_stream(stream(frame_marks(FRAME_ROWS) + [(1, 0, 0)]))
+    assert attempts[0].kind == "complete"
+    assert [beat.context for beat in loose] == ["after_frame"]
+
+
+# Event FIFO
+
+def test_fifo_keeps_a_place_for_the_trailer():
+    words = [FifoWord(0, "event", 100, order=index) for index in range(3)] + [FifoWord(0, "trailer", 100, order=3)]
+    ready = [0] * 400
+    outcome = simulate_fifo({0: words}, ready, [], 3, 0, 0, "early")
+    assert outcome["dropped"] == {0: 1}
+    assert outcome["lost"] == set()
+    outcome = simulate_fifo({0: words}, ready, [], 1, 0, 0, "early")
+    assert outcome["dropped"] == {0: 3}
+
+
+def main():
+    tests = [(name, function) for name, function in sorted(globals().items()) if name.startswith("test_")]
+    failed = 0
+    for name, function in tests:
+        try:
+            function()
+            print(f"PASS {name}", flush=True)
+        except AssertionError as error:
+            failed += 1
+            print(f"FAIL {name}: {error}", flush=True)
+    print(f"{len(tests) - failed} of {len(tests)} tests passed", flush=True)
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
