@@ -1,0 +1,45 @@
+# Tool commands
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL := /usr/local/bin/laypnr
+EQUIVALENCE_TOOL := eqcheck
+
+# Place and route runs the flow's steps and the project's own scripts
+PNR_RUN = $(PNR_TOOL) -exit -no_init -threads $(NUM_CORES)
+PNR_FLOW_ARGS = OPENROAD_EXE=$(PNR_TOOL)
+
+# The constraint check stops at a name that matches nothing; the unconstrained endpoints
+# that check_setup lists are judged by the script itself.
+PNR_CHECK = CHECK_SCRIPT=$(1) $(PNR_TOOL) --no-guess --allow STA-9760,STA-9764 -exit -no_init -threads $(NUM_CORES) \
+            tools/check_run.tcl
+
+# Synthesis
+SYNTH_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
+             $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*) \
+             $(foreach macro,$(MACRO_VIEWS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+SYNTH_LEAK_PRICE ?= 0.04
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(DESIGN_JSON) constraints/func.sdc tools/synth.tcl | $(SYNTH_DIR)
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files in $(DESIGN_JSON)"; exit 1; }
+	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.txt
+	DESIGN_NAME=$(DESIGN_NAME) SYNTH_DIR=$(abspath $(SYNTH_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	NUM_CORES=$(NUM_CORES) MACRO_NAMES="$(MACRO_VIEWS)" SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	SYNTH_FILE_LIST=$(SYNTH_DIR)/files.txt SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_SDC=constraints/func.sdc \
+	$(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-040|Error|ERROR" $(SYNTH_DIR)/synth.log || true
+
+# Equivalence of the synthesized netlist and the RTL
+# The checker refuses links and inputs in its own folder, so it runs in the real build folder
+# with the synthesis results one folder below.
+EQCHECK_WALL_S ?= 1800
+
+$(SYNTH_DIR)/eqcheck.ok: $(SYNTH_NETLIST) tools/eqcheck_job.py
+	cd $(realpath $(BUILD_DIR)) && python3 $(PROJECT_DIR)/tools/eqcheck_job.py --top $(DESIGN_NAME) \
+	  --reference synth/reference.v --netlist synth/$(DESIGN_NAME).v --stages synth/stages \
+	  --findings synth/reference.findings --clock clk --clock pclk --reset rst_n --reset presetn \
+	  --constant scan_en=0 $(addprefix --lib ,$(SYNTH_LIBS)) --threads $(NUM_CORES) \
+	  --wall $(EQCHECK_WALL_S) -o eqcheck.yaml
+	cd $(realpath $(BUILD_DIR)) && $(EQUIVALENCE_TOOL) --config eqcheck.yaml > eqcheck.out 2>&1; \
+	  status=$$?; tail -5 eqcheck.out; \
+	  if [ $$status -ne 0 ]; then echo "eqcheck: not proved (exit $$status)"; exit 1; fi
+	touch $@
