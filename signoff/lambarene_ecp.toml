@@ -23,3 +23,16 @@ model = ["tb/models/fakeram7_256x256.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
+
+# Scan flops are swapped in after the floorplan and stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and the chains stitched after global placement"
+
+# Resets and clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "asynchronous reset pins, each into its own two-flop reset synchronizer"
