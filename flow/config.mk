@@ -1,0 +1,52 @@
+# LAMBARENE-ECP flow settings
+
+export DESIGN_NAME = lambarene_ecp
+export DESIGN_NICKNAME = lambarene_ecp
+export PLATFORM = asap7
+FLOW_DIR := $(PROJECT_DIR)/flow
+MACRO_VIEWS = fakeram7_256x256 fakeram7_64x256
+
+# Libraries, LVT first
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_VIEWS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_VIEWS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
+export SDC_FILE = $(FLOW_DIR)/lambarene_ecp.sdc
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+
+# Floorplan
+include $(OUTLINE_FILE)
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export SCAN_SWAP_TCL = $(FLOW_DIR)/scan_swap.tcl
+export CONSTRAINT_CHECK_TCL = $(FLOW_DIR)/check_constraints.tcl
+export HALO_PIN_PITCH = 0.96
+export NORTH_PIN_PITCH = 0.48
+export PIXEL_PIN_PITCH = 0.96
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_CHANNEL_WIDTH = 16.4
+export MACRO_ROW_GAP = 15.0
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.7
+
+# Power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/check_supply.tcl
+export M6_STRAP_PITCH = 10.8
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/check_constraints.tcl

@@ -1,0 +1,127 @@
+# Pin placement by edge
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {[$die xMax] - [$die xMin]}]
+set height [expr {[$die yMax] - [$die yMin]}]
+set notch_width [expr {round($::env(NOTCH_WIDTH) * $dbu)}]
+set notch_height [expr {round($::env(NOTCH_HEIGHT) * $dbu)}]
+set bank_master [[ord::get_db] findMaster fakeram7_256x256]
+set bank_height [$bank_master getHeight]
+
+# Snap a position to the nearest track of a layer
+proc track_position {layer_name wanted} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  if {[[[ord::get_db_tech] findLayer $layer_name] getDirection] eq "HORIZONTAL"} {
+    set origins [$grid getGridY]
+  } else {
+    set origins [$grid getGridX]
+  }
+  set pitch [expr {[lindex $origins 1] - [lindex $origins 0]}]
+  set first [lindex $origins 0]
+  return [expr {$first + round(double($wanted - $first) / $pitch) * $pitch}]
+}
+
+# Draw a pin as a short stub of minimum width on its track
+proc place_pin {name layer_name side position edge} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "pins: no port $name"
+  }
+  foreach old [$bterm getBPins] {
+    odb::dbBPin_destroy $old
+  }
+  set half [expr {[$layer getWidth] / 2}]
+  set depth [expr {4 * [$layer getPitch]}]
+  set center [track_position $layer_name $position]
+  switch $side {
+    west  { set box [list $edge [expr {$center - $half}] [expr {$edge + $depth}] [expr {$center + $half}]] }
+    east  { set box [list [expr {$edge - $depth}] [expr {$center - $half}] $edge [expr {$center + $half}]] }
+    north { set box [list [expr {$center - $half}] [expr {$edge - $depth}] [expr {$center + $half}] $edge] }
+    south { set box [list [expr {$center - $half}] $edge [expr {$center + $half}] [expr {$edge + $depth}]] }
+  }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin $layer {*}$box
+  $pin setPlacementStatus FIRM
+}
+
+# Expand a bus into its bits, lowest first
+proc bits {name count} {
+  set names {}
+  for {set bit 0} {$bit < $count} {incr bit} {
+    lappend names "$name\[$bit\]"
+  }
+  return $names
+}
+
+# Place the halo and scan pins on the west and east edges
+# Each west pin faces the east pin of the neighbour that it meets, at the same offset,
+# inside the band between the bank rows and above the notch.
+set halo_pitch [expr {round($::env(HALO_PIN_PITCH) * $dbu)}]
+set west_pins [concat [bits halo_w_in 14] [bits halo_w_out 14] [bits scan_in 8]]
+set east_pins [concat [bits halo_e_out 14] [bits halo_e_in 14] [bits scan_out 8]]
+set band_low [expr {max($notch_height, $bank_height)}]
+set band_high [expr {$height - $bank_height}]
+set span [expr {([llength $west_pins] - 1) * $halo_pitch}]
+if {$span > $band_high - $band_low} {
+  error "pins: [llength $west_pins] halo and scan pins at $::env(HALO_PIN_PITCH) um do not fit between the bank rows"
+}
+set position [expr {($band_low + $band_high - $span) / 2}]
+foreach west $west_pins east $east_pins {
+  place_pin $west M4 west $position 0
+  place_pin $east M4 east $position $width
+  incr position $halo_pitch
+}
+
+# Place the pixel input on the two inner edges of the notch, closest to the corner
+set pixel_pitch [expr {round($::env(PIXEL_PIN_PITCH) * $dbu)}]
+set top_edge_pins [concat pix_tvalid pix_tuser pix_tlast [bits pix_tdata 24]]
+set side_edge_pins [lrange [bits pix_tdata 48] 24 end]
+set position [expr {$notch_width - $pixel_pitch}]
+foreach name $top_edge_pins {
+  place_pin $name M5 south $position $notch_height
+  incr position [expr {-$pixel_pitch}]
+}
+set position [expr {$notch_height - $pixel_pitch}]
+foreach name $side_edge_pins {
+  place_pin $name M4 west $position $notch_width
+  incr position [expr {-$pixel_pitch}]
+}
+
+# Place the north pins from west to east: APB, clocks and resets, events, counts
+# The pins stay west of the north bank row, over the logic that they serve.
+set north_pitch [expr {round($::env(NORTH_PIN_PITCH) * $dbu)}]
+set groups [list \
+  [concat psel penable pwrite [bits paddr 12] [bits pstrb 4] [bits pwdata 32] pready pslverr [bits prdata 32]] \
+  [list presetn pclk clk rst_n scan_en] \
+  [concat evt_tready evt_tvalid evt_tlast [bits evt_tdata 64]] \
+  [concat cnt_tvalid cnt_tlast [bits cnt_tdata 32]]]
+set count [llength [concat {*}$groups]]
+set span [expr {($count + 3 * [llength $groups]) * $north_pitch}]
+set north_end [expr {$width - 4 * [$bank_master getWidth] - 2 * round($::env(MACRO_CHANNEL_WIDTH) * $dbu)}]
+if {$span > $north_end} {
+  error "pins: $count north pins at $::env(NORTH_PIN_PITCH) um do not fit west of the north bank row"
+}
+set position [expr {($north_end - $span) / 2}]
+foreach group $groups {
+  incr position [expr {2 * $north_pitch}]
+  foreach name $group {
+    place_pin $name M5 north $position $height
+    incr position $north_pitch
+  }
+}
+
+# Check that every port has a pin
+set missing {}
+foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] == 0 && [$bterm getSigType] ni {POWER GROUND}} {
+    lappend missing [$bterm getName]
+  }
+}
+if {[llength $missing]} {
+  error "pins: no place for [join $missing {, }]"
+}
+puts "pins: placed [llength [$block getBTerms]] ports"
