@@ -32,8 +32,9 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(DESIGN_JSON) constraints/func.sdc tools/synth.t
 # The checker refuses links and inputs in its own folder, so it runs in the real build folder
 # with the synthesis results one folder below.
 EQCHECK_WALL_S ?= 1800
+EQUIVALENCE_FILES = $(addprefix $(BUILD_DIR)/eqcheck.,yaml out log json)
 
-$(SYNTH_DIR)/eqcheck.ok: $(SYNTH_NETLIST) tools/eqcheck_job.py
+$(SYNTH_DIR)/equivalence.ok: $(SYNTH_NETLIST) tools/eqcheck_job.py
 	cd $(realpath $(BUILD_DIR)) && python3 $(PROJECT_DIR)/tools/eqcheck_job.py --top $(DESIGN_NAME) \
 	  --reference synth/reference.v --netlist synth/$(DESIGN_NAME).v --stages synth/stages \
 	  --findings synth/reference.findings --clock clk --clock pclk --reset rst_n --reset presetn \
