@@ -1,0 +1,52 @@
+Runs
+====
+
+Each run that decided something has a short record beside this table. The
+figures are those of the run named, at the commit given in its record. WNS,
+TNS and hold are at the SS corner for setup and the FF corner for hold,
+unless the record says otherwise; before the clock tree they use ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 9 9 9 9 8 22
+
+   * - Run
+     - Stage reached
+     - WNS ps
+     - TNS ps
+     - Hold ps
+     - Overflow
+     - DRC
+     - Area
+   * - `001-first-synthesis`
+     - synthesis
+     - -9 (estimate)
+     -
+     -
+     -
+     -
+     - 36,128 cells (FIFO 24), 38,115 cells (FIFO 31); 31,182 um2 with SRAMs
+   * - `002-flow-bringup`
+     - detailed placement
+     - see record
+     -
+     -
+     -
+     -
+     - flow faults found and fixed
+   * - `003-first-placement`
+     - detailed placement
+     - +16.7
+     - 0
+     - -15.8 (ideal clocks)
+     - 0.10 (placement)
+     -
+     - 7,322 um2 cells, 53.7% inside the L
+   * - `004-mutants`
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     - 24 of 30 caught, then see record
