@@ -17,8 +17,8 @@ SYNTH_DIR := $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 FLOW_OUT := $(BUILD_DIR)/flow
 
-.PHONY: all synth outline check-constraints floorplan place equivalence early check-floorplan \
-        check-floorplan-bad picture clean
+.PHONY: all synth outline check-constraints floorplan stitch place cts route final equivalence equivalence-placed early \
+        check-floorplan check-floorplan-bad picture clean
 all: place
 
 $(SYNTH_DIR) $(FLOW_OUT):
@@ -30,6 +30,8 @@ include tools/tools.mk
 synth: $(SYNTH_NETLIST)
 
 equivalence: $(SYNTH_DIR)/equivalence.ok
+
+equivalence-placed: $(FLOW_OUT)/equivalence.ok
 
 # Outline from the synthesized netlist, unless a frozen copy is committed
 OUTLINE_FILE := $(if $(wildcard flow/outline.mk),flow/outline.mk,$(FLOW_OUT)/outline.mk)
@@ -80,10 +82,24 @@ $(FLOW_OUT)/floorplan.odb: $(SYNTH_NETLIST) $(OUTLINE_FILE) $(FLOW_OUT)/constrai
 
 floorplan: $(FLOW_OUT)/floorplan.odb
 
-$(FLOW_OUT)/placed.odb: $(FLOW_OUT)/floorplan.odb $(FLOW_SCRIPTS)
-	$(FLOW) do-place
-	cp $(RESULTS_DIR)/3_3_place_gp.odb $(FLOW_OUT)/global_place.odb
-	$(call WRITE_DEF,$(FLOW_OUT)/global_place.odb,$(FLOW_OUT)/global_place.def)
+$(FLOW_OUT)/global_place.odb: $(FLOW_OUT)/floorplan.odb $(FLOW_SCRIPTS)
+	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(RESULTS_DIR)/3_3_place_gp.odb $@
+	$(call WRITE_DEF,$@,$(FLOW_OUT)/global_place.def)
+
+# Scan chains by location on the global placement
+$(FLOW_OUT)/stitched.odb: $(FLOW_OUT)/global_place.odb flow/scan_stitch.tcl
+	ODB_FILE=$< STITCHED_ODB=$@ STITCHED_DEF=$(FLOW_OUT)/stitched.def CHAIN_FILE=$(FLOW_OUT)/scan_chains.txt \
+	  $(PNR_RUN) flow/scan_stitch.tcl > $(FLOW_OUT)/stitch.log 2>&1 || { tail -5 $(FLOW_OUT)/stitch.log; exit 1; }
+	grep "^scan stitch:" $(FLOW_OUT)/stitch.log
+
+stitch: $(FLOW_OUT)/stitched.odb
+
+# The resize step reads the global placement under the flow's own name, so the stitched
+# database takes its place there.
+$(FLOW_OUT)/placed.odb: $(FLOW_OUT)/stitched.odb
+	cp $< $(RESULTS_DIR)/3_3_place_gp.odb
+	$(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(RESULTS_DIR)/3_4_place_resized.odb $(FLOW_OUT)/resized.odb
 	$(call WRITE_DEF,$(FLOW_OUT)/resized.odb,$(FLOW_OUT)/resized.def)
 	cp $(RESULTS_DIR)/3_place.odb $@
@@ -116,6 +132,24 @@ picture: $(FLOW_OUT)/placed.odb
 	DEF_FILE=$(FLOW_OUT)/placed.def IMAGE_FILE=$(FLOW_OUT)/placed.png \
 	timeout 300 openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_OUT)/picture.log 2>&1 || { tail -5 $(FLOW_OUT)/picture.log; exit 1; }
 	@echo "picture: $(FLOW_OUT)/placed.png"
+
+# Four-state reset simulation, from X and from random two-state starts
+CHECKS_OUT := $(BUILD_DIR)/checks
+RESET_XCHECK = python3 checks/reset_xcheck.py --design $(DESIGN_JSON) --out $(1) $(2) \
+               --run x-start "$(call SIM_RUN,$(1)/files.f,reset_xcheck_tb)" \
+               $(foreach seed,1 2 3,--run random-$(seed) "$(call SIM_RUN,$(1)/files.f,reset_xcheck_tb) $(call SIM_RANDOM_START,$(seed),$(DESIGN_NAME))")
+
+reset-xcheck:
+	$(call RESET_XCHECK,$(CHECKS_OUT)/reset_xcheck)
+
+# The check must refuse a copy of the RTL whose cnt_tvalid register has lost its reset
+reset-xcheck-bad:
+	mkdir -p $(CHECKS_OUT)/reset_xcheck_bad
+	if $(call RESET_XCHECK,$(CHECKS_OUT)/reset_xcheck_bad,--patch tests/cases/reset_xcheck_bad/count_stream.patch) \
+	     > $(CHECKS_OUT)/reset_xcheck_bad.log 2>&1; then \
+	  echo "reset-xcheck-bad: the patched RTL passed"; exit 1; fi
+	grep "FAIL cnt_tvalid not low" $(CHECKS_OUT)/reset_xcheck_bad.log | head -n 3
+	@echo "reset-xcheck-bad: refused as expected"
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_OUT) $(EQUIVALENCE_FILES)

@@ -1,0 +1,4 @@
+# Database to netlist
+
+read_db $::env(ODB_FILE)
+write_verilog $::env(NETLIST_FILE)
