@@ -44,3 +44,31 @@ $(SYNTH_DIR)/equivalence.ok: $(SYNTH_NETLIST) tools/eqcheck_job.py
 	  status=$$?; tail -5 eqcheck.out; \
 	  if [ $$status -ne 0 ]; then echo "eqcheck: not proved (exit $$status)"; exit 1; fi
 	touch $@
+
+# Equivalence of the placed netlist and the RTL
+# The placed netlist holds scan flops with scan_en held low; the scan outputs are still tied low.
+PLACED_EQ_DIR = $(realpath $(BUILD_DIR))/equivalence_placed
+
+$(FLOW_OUT)/equivalence.ok: $(FLOW_OUT)/placed.odb $(SYNTH_NETLIST) tools/eqcheck_job.py flow/write_netlist.tcl
+	ODB_FILE=$(FLOW_OUT)/placed.odb NETLIST_FILE=$(FLOW_OUT)/placed.v $(PNR_RUN) flow/write_netlist.tcl > $(FLOW_OUT)/placed.v.log 2>&1 || { tail -5 $(FLOW_OUT)/placed.v.log; exit 1; }
+	rm -rf $(PLACED_EQ_DIR)
+	mkdir -p $(PLACED_EQ_DIR)/in
+	cp -r $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(SYNTH_DIR)/reference.findings $(SYNTH_DIR)/stages $(PLACED_EQ_DIR)/in/
+	cp $(FLOW_OUT)/placed.v $(PLACED_EQ_DIR)/in/placed.v
+	cd $(PLACED_EQ_DIR) && python3 $(PROJECT_DIR)/tools/eqcheck_job.py --top $(DESIGN_NAME) \
+	  --reference in/reference.v --netlist in/placed.v --stages in/stages \
+	  --findings in/reference.findings --clock clk --clock pclk --reset rst_n --reset presetn \
+	  --constant scan_en=0 $(addprefix --lib ,$(SYNTH_LIBS)) --threads $(NUM_CORES) \
+	  --wall $(EQCHECK_WALL_S) -o eqcheck.yaml
+	cd $(PLACED_EQ_DIR) && $(EQUIVALENCE_TOOL) --config eqcheck.yaml > eqcheck.out 2>&1; \
+	  status=$$?; tail -5 eqcheck.out; \
+	  if [ $$status -ne 0 ]; then echo "equivalence of the placed netlist: not proved (exit $$status)"; exit 1; fi
+	touch $@
+
+# Simulation
+# The checks run the simulator on two threads; a netlist runs without its cells' specify blocks.
+SIM_TOOL := poppy
+SIM_THREADS ?= 2
+SIM_RUN = $(SIM_TOOL) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps -f $(1) --top $(2)
+SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
+SIM_NETLIST_RUN = $(SIM_RUN) -nospecify
