@@ -335,7 +335,7 @@ Requests that meet
        at least 4 `clk` edges after the `pclk` edge that completes the COMMIT
        write. A frame start captured within 2 `clk` edges of it never takes
        the commit. In between, either frame may take it. The frame that takes
-       it runs with the whole new set. COMMIT_PENDING falls within 4 `pclk`
+       it runs with the whole new set. COMMIT_PENDING falls within 5 `pclk`
        cycles after that frame start.
    * - Shadow write against a pending commit
      - The write ends with `pslverr` and has no effect.

@@ -54,6 +54,7 @@ CORE_READY_FALL = (1, 30)
 CORE_READY_RISE = (250, 330)
 COMMIT_CANCEL = (1, 45)
 APPLY_SEEN = (0, 30)
+PENDING_FALL_PCLK = 4
 TRAILER_SEEN = (1, 110)
 STRAY_SEEN = (1, 40)
 DROP_SEEN = (0, 30)
@@ -139,6 +140,11 @@ def count_word(counts):
 
 def pclk_edge_at_or_after(time):
     index = math.ceil((time - PCLK_PHASE) / PCLK_RATIO - 1e-9)
+    return PCLK_PHASE + PCLK_RATIO * max(index, 0)
+
+
+def pclk_edge_at_or_before(time):
+    index = math.floor((time - PCLK_PHASE) / PCLK_RATIO + 1e-9)
     return PCLK_PHASE + PCLK_RATIO * max(index, 0)
 
 
@@ -349,17 +355,32 @@ class BitTimeline:
     def __init__(self, initial=0):
         self.initial = initial
         self.changes = []
+        self.settled = []
 
     def add(self, low, high, value, certain=True):
         self.changes.append((low, high, value, certain))
 
+    # A poll that saw the bit at value has outlived the changes that it waited for
+    def settle(self, after, value, first_possible, matched):
+        done = {index for index, (start, end, change_value, _) in enumerate(self.changes)
+                if end <= first_possible or (change_value == value and start <= matched)}
+        self.settled.append((after, value, done))
+
     def value_over(self, low, high):
-        possible = {self.initial}
-        ordered = sorted(self.changes, key=lambda change: change[0])
+        initial = self.initial
+        changes = self.changes
+        for after, value, done in reversed(self.settled):
+            if after <= low:
+                initial = value
+                changes = [change for index, change in enumerate(self.changes) if index not in done]
+                break
+        possible = {initial}
+        ordered = sorted(changes, key=lambda change: change[0])
         for index, (start, end, value, certain) in enumerate(ordered):
             if start > high:
                 break
-            overlaps_read = end >= low
+            # A change that ends on the pclk edge where the read begins is already seen by it
+            overlaps_read = end > low
             overlaps_other = any(
                 other_start <= end and other_end >= start and other_value != value and other_start <= high
                 for position, (other_start, other_end, other_value, _) in enumerate(ordered) if position != index)
@@ -877,7 +898,8 @@ class System:
                     copy.working = commit.settings.copy()
                     copy.configured = True
                     copy.configured_seen.add(edge + APPLY_SEEN[0], edge + APPLY_SEEN[1], 1)
-                    copy.pending.add(edge + APPLY_SEEN[0], edge + APPLY_SEEN[1], 0)
+                    copy.pending.add(edge + APPLY_SEEN[0],
+                                     pclk_edge_at_or_before(edge + PENDING_FALL_PCLK * PCLK_RATIO), 0)
                     copy.coverage.add("commits_applied")
                 elif edge > math.floor(commit.low) + COMMIT_NEVER_EDGES:
                     raise ModelError(f"{copy.name}: frame start captured at edge {edge} is inside the uncertain "
@@ -1089,7 +1111,8 @@ class System:
         lane0 = command.strb & 1
         lane1 = (command.strb >> 1) & 1
         data = command.wdata
-        pending = copy.pending.value_over(start_low, complete_high)
+        # The slave decides a write in its access phase, one pclk cycle after the setup phase
+        pending = copy.pending.value_over(start_low + PCLK_RATIO, complete_high)
         if kind in SHADOW_ADDRESSES or kind == ADDR_GAIN:
             if pending is None:
                 raise ModelError("shadow write meets an uncertain commit state")
@@ -1123,7 +1146,7 @@ class System:
         if kind == ADDR_COMMIT:
             if not (lane0 and data & 1):
                 return 0, 0, 0
-            ready = copy.core_ready.value_over(start_low, complete_high)
+            ready = copy.core_ready.value_over(start_low + PCLK_RATIO, complete_high)
             if ready == 0 or pending == 1:
                 copy.coverage.add("commit_rejected")
                 return 0, 0, 1
@@ -1162,11 +1185,28 @@ class System:
                     time = start_high
                     continue
                 command.exp_err = 0
-                return (self.completion(first_possible), self.completion(time, late=True) + 3 * PCLK_RATIO)
+                end = (self.completion(first_possible), self.completion(time, late=True) + 3 * PCLK_RATIO)
+                self.settle_after_poll(command, end[0], first_possible, time)
+                return end
             else:
                 first_possible = None
             time += PCLK_RATIO
         raise ModelError(f"poll of 0x{command.addr:03x} never sees 0x{wanted:x} under mask 0x{mask:x}")
+
+    # The bench reads the first copy, so only its bits are known once the poll ends
+    def settle_after_poll(self, command, after, first_possible, matched):
+        copy = self.copies[0]
+        kind = register_kind(command.addr)
+        if kind == ADDR_COMMIT:
+            timelines = [(1, copy.pending)]
+        elif kind == ADDR_STATUS:
+            timelines = [(STATUS_CORE_READY, copy.core_ready), (STATUS_CONFIGURED, copy.configured_seen),
+                         (STATUS_COMMIT_PENDING, copy.pending)]
+        else:
+            return
+        for bit, timeline in timelines:
+            if command.exp_mask & bit:
+                timeline.settle(after, 1 if command.exp_data & bit else 0, first_possible, matched + 2 * PCLK_RATIO)
 
     def check_fifo(self):
         for index, copy in enumerate(self.copies):

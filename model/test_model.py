@@ -7,9 +7,10 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from lambarene_model import (  # noqa: E402
-    BEATS, COLUMNS, FRAME_BEATS, FRAME_ROWS, RESERVED_HALO, Attempt, Copy, FifoWord, Settings, Stimulus,
-    correct, count_word, event_word, halo_decode, halo_encode, halo_is_reserved, is_candidate,
-    parse_stream, simulate_fifo, trailer_word, update_offset, update_variance,
+    BEATS, COLUMNS, FRAME_BEATS, FRAME_ROWS, RESERVED_HALO, Attempt, BitTimeline, Copy, FifoWord, Settings,
+    Stimulus, correct, count_word, event_word, halo_decode, halo_encode, halo_is_reserved, is_candidate,
+    parse_stream, pclk_edge_at_or_after, pclk_edge_at_or_before, simulate_fifo, trailer_word, update_offset,
+    update_variance,
 )
 
 
@@ -150,6 +151,18 @@ def test_decision_order():
     assert [(row, column) for row, column, _, _ in result.events] == [(3, 50), (5, 10), (5, 127), (5, 0)]
 
 
+def test_four_events_around_beat_31():
+    copy = settled_copy()
+    codes = flat_codes()
+    for column, code in ((0, 460), (1, 340), (122, 330), (123, 450), (124, 360), (125, 470), (126, 370),
+                         (127, 490)):
+        codes[56][column] = code
+    result = run_frame(copy, codes)
+    assert [(row, column) for row, column, _, _ in result.events] == [(55, 123), (55, 125), (55, 127), (55, 0)]
+    assert [cluster for _, _, _, cluster in result.events] == [150 + 30 + 60, 170 + 60 + 70, 190 + 70, 160 + 40]
+    assert copy.coverage.counters["three_event_cycles"] == 1
+
+
 def test_reserved_halo_is_quiet_zero():
     copy = settled_copy()
     codes = flat_codes()
@@ -223,6 +236,35 @@ def test_word_layouts():
     assert halo_encode(-4096, 0) == RESERVED_HALO
     assert halo_encode(100, 1) == 0x2064
     assert halo_decode(0x3FFF) == (-1, 1)
+
+
+# Status timing
+
+def test_pclk_edges():
+    assert pclk_edge_at_or_after(832) == 836.3
+    assert pclk_edge_at_or_after(836.3) == 836.3
+    assert pclk_edge_at_or_before(852) == 851.3
+    assert pclk_edge_at_or_before(851.3) == 851.3
+
+
+def test_change_on_the_read_edge_is_seen():
+    timeline = BitTimeline()
+    timeline.add(841.3, 851.3, 1)
+    assert timeline.value_over(846.3, 856.3) is None
+    assert timeline.value_over(851.3, 861.3) == 1
+
+
+def test_poll_settles_the_changes_it_waited_for():
+    timeline = BitTimeline()
+    timeline.add(50, 60, 1)
+    timeline.add(100, 130, 0)
+    assert timeline.value_over(110, 120) is None
+    timeline.settle(after=121.3, value=0, first_possible=100, matched=111.3)
+    assert timeline.value_over(121.3, 131.3) == 0
+    assert timeline.value_over(111.3, 121.3) is None
+    timeline.add(200, 210, 1)
+    assert timeline.value_over(205, 215) is None
+    assert timeline.value_over(220, 230) == 1
 
 
 # Stream marks

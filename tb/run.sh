@@ -67,8 +67,11 @@ if [ $# -gt 0 ]; then
   runs=("$@")
 else
   runs=()
+  # Bench cases have a meta.hex; other folders hold inputs of the project's checks
   for folder in tests/cases/*/; do
-    runs+=("$(basename "$folder")")
+    if [ -f "$folder/meta.hex" ]; then
+      runs+=("$(basename "$folder")")
+    fi
   done
 fi
 
