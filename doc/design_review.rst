@@ -127,8 +127,8 @@ been made yet.
      - Column 0 is decided one cycle after the row's other windows, which the
        next row's first windows (columns 1 and 2, at most one event) never
        meet.
-     - Planned: a targeted case with events at columns 0, 123, 125 and 127 of
-       one row.
+     - Bench run `array_end` (one row with events at columns 123, 125, 127
+       and 0, checked word for word).
    * - R12
      - high
      - Word 15's write-back and the deferred word 0's write-back land in the
