@@ -49,4 +49,4 @@ unless the record says otherwise; before the clock tree they use ideal clocks.
      -
      -
      -
-     - 24 of 30 caught, then see record
+     - 24 of 30 caught; 29 of 30 after the new cases

@@ -1,4 +1,4 @@
-include = "signoff/lambarene_ecp.limits.toml"
+include = ["signoff/lambarene_ecp.limits.toml", "signoff/lambarene_ecp.power.toml"]
 design = "design.json"
 
 [files]
