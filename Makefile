@@ -17,7 +17,7 @@ SYNTH_DIR := $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 FLOW_OUT := $(BUILD_DIR)/flow
 
-.PHONY: all synth outline check-constraints floorplan stitch place cts route final equivalence equivalence-placed early \
+.PHONY: all synth outline check-constraints floorplan stitch place cts global-route route final power-sources equivalence equivalence-placed early \
         check-floorplan check-floorplan-bad picture clean
 all: place
 
@@ -107,6 +107,47 @@ $(FLOW_OUT)/placed.odb: $(FLOW_OUT)/stitched.odb
 
 place: $(FLOW_OUT)/placed.odb
 
+# Clock tree, with timing repaired on the built tree
+CTS_SCRIPTS := flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_arrivals.tcl flow/route_layers.tcl
+ROUTE_SCRIPTS := flow/route.mk flow/route_layers.tcl flow/stage_report.tcl
+
+$(FLOW_OUT)/cts.odb: $(FLOW_OUT)/placed.odb $(CTS_SCRIPTS)
+	$(FLOW) do-cts
+	cp $(RESULTS_DIR)/4_cts.odb $@
+	$(call WRITE_DEF,$@,$(FLOW_OUT)/cts.def)
+	grep -E "^clock tree" $(ORFS_DIR)/logs/asap7/$(DESIGN_NAME)/base/4_1_cts.log
+
+cts: $(FLOW_OUT)/cts.odb
+
+# Global route, then detailed route and filler cells
+$(FLOW_OUT)/global_route.odb: $(FLOW_OUT)/cts.odb $(ROUTE_SCRIPTS)
+	$(FLOW) do-5_1_grt
+	cp $(RESULTS_DIR)/5_1_grt.odb $@
+	$(call WRITE_DEF,$@,$(FLOW_OUT)/global_route.def)
+	grep -E "^global route|^worst slack" $(ORFS_DIR)/logs/asap7/$(DESIGN_NAME)/base/5_1_grt.log
+
+global-route: $(FLOW_OUT)/global_route.odb
+
+$(FLOW_OUT)/routed.odb: $(FLOW_OUT)/global_route.odb
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS_DIR)/5_route.odb $@
+	$(call WRITE_DEF,$@,$(FLOW_OUT)/routed.def)
+
+route: $(FLOW_OUT)/routed.odb
+
+# Final database, DEF and GDS, the GDS merged from the final DEF with the cells kept as instances
+$(FLOW_OUT)/final.odb: $(FLOW_OUT)/routed.odb
+	$(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(RESULTS_DIR)/6_final.def $(FLOW_OUT)/final.def
+	cp $(RESULTS_DIR)/6_final.gds $(FLOW_OUT)/final.gds
+	cp $(RESULTS_DIR)/6_final.odb $@
+
+final: $(FLOW_OUT)/final.odb
+
+# Feed points of the static drop check, regenerated from the grid's M6 straps and committed
+power-sources: $(FLOW_OUT)/floorplan.odb
+	python3 flow/power_sources.py $(FLOW_OUT)/floorplan.def -o signoff/$(DESIGN_NAME).power.toml
+
 # Checks on the placed design
 early: $(FLOW_OUT)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(FLOW_OUT)/placed.def
@@ -151,5 +192,180 @@ reset-xcheck-bad:
 	grep "FAIL cnt_tvalid not low" $(CHECKS_OUT)/reset_xcheck_bad.log | head -n 3
 	@echo "reset-xcheck-bad: refused as expected"
 
+# Scan shift through every chain of the routed netlist
+SCAN_LAYOUT ?= $(FLOW_OUT)/final.def
+SCAN_CHAINS ?= $(FLOW_OUT)/scan_chains.txt
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(OUTLINE_LEFS)
+WRITE_NETLIST = @test -f $(1) || { echo "$(3): FAIL missing input $(1)"; exit 1; }; \
+                mkdir -p $(dir $(2)); \
+                LAYOUT_FILE=$(1) NETLIST_FILE=$(2) LEF_FILES="$(LAYOUT_LEFS)" $(PNR_CHECK_RUN) checks/write_netlist.tcl \
+                  > $(2).log 2>&1 || { tail -5 $(2).log; echo "$(3): FAIL no netlist from $(1)"; exit 1; }
+SCAN_SHIFT = python3 checks/scan_shift.py --netlist $(1) --chains $(2) --kit-models $(PLATFORM_DIR)/verilog/stdcell \
+             $(foreach macro,$(MACRO_VIEWS),--sram-model tb/models/$(macro).sv) --out $(3) \
+             --simulate "$(call SIM_NETLIST_RUN,$(3)/files.f,scan_shift_tb)"
+
+scan-shift:
+	$(call WRITE_NETLIST,$(SCAN_LAYOUT),$(CHECKS_OUT)/scan_shift/netlist.v,scan-shift)
+	$(call SCAN_SHIFT,$(CHECKS_OUT)/scan_shift/netlist.v,$(SCAN_CHAINS),$(CHECKS_OUT)/scan_shift)
+
+# The check must refuse a listing with two neighbours swapped, and a netlist in which one
+# flop of chain 3 has lost its scan enable
+SCAN_BAD := $(CHECKS_OUT)/scan_shift_bad
+scan-shift-bad:
+	$(call WRITE_NETLIST,$(SCAN_LAYOUT),$(SCAN_BAD)/netlist.v,scan-shift-bad)
+	@test -f $(SCAN_CHAINS) || { echo "scan-shift-bad: FAIL missing input $(SCAN_CHAINS)"; exit 1; }
+	sed -E -f tests/cases/scan_shift_bad/swap_neighbours.sed $(SCAN_CHAINS) > $(SCAN_BAD)/swapped.txt
+	! cmp -s $(SCAN_CHAINS) $(SCAN_BAD)/swapped.txt
+	if $(call SCAN_SHIFT,$(SCAN_BAD)/netlist.v,$(SCAN_BAD)/swapped.txt,$(SCAN_BAD)/swapped) \
+	     > $(SCAN_BAD)/swapped.log 2>&1; then \
+	  echo "scan-shift-bad: the swapped listing passed"; exit 1; fi
+	grep "FAIL chain 3 order 10" $(SCAN_BAD)/swapped.log
+	awk -f tests/cases/scan_shift_bad/cut_chain.awk $(SCAN_CHAINS) $(SCAN_BAD)/netlist.v > $(SCAN_BAD)/cut.v
+	! cmp -s $(SCAN_BAD)/netlist.v $(SCAN_BAD)/cut.v
+	if $(call SCAN_SHIFT,$(SCAN_BAD)/cut.v,$(SCAN_CHAINS),$(SCAN_BAD)/cut) > $(SCAN_BAD)/cut.log 2>&1; then \
+	  echo "scan-shift-bad: the cut chain passed"; exit 1; fi
+	grep -m 3 "FAIL chain 3 shift" $(SCAN_BAD)/cut.log
+	@echo "scan-shift-bad: refused as expected"
+
+# Clock tree of the routed database at the slow, typical and fast corners, and the hold
+# buffers at each stage of the flow
+CLOCK_LAYOUT ?= $(FLOW_OUT)/final.def
+CLOCK_STAGES ?= place=$(RESULTS_DIR)/3_place.odb cts=$(RESULTS_DIR)/4_1_cts.odb grt=$(RESULTS_DIR)/5_1_grt.odb \
+                route=$(RESULTS_DIR)/5_2_route.odb final=$(CLOCK_LAYOUT)
+CLOCK_SPEFS ?=
+corner_libs = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_$(1)_nldm_2*.lib*) \
+              $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_$(1)_nldm_2*.lib*) \
+              $(foreach macro,$(MACRO_VIEWS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+CLOCK_REPORT = python3 checks/clock_report.py --pnr "$(PNR_CHECK_RUN)" --layout $(1) --lef $(LAYOUT_LEFS) \
+               --sdc constraints/func.sdc --rc-file $(PLATFORM_DIR)/setRC.tcl \
+               $(foreach corner,SS TT FF,--corner $(corner) "$(strip $(call corner_libs,$(corner)))") \
+               $(foreach spef,$(CLOCK_SPEFS),--spef $(subst =, ,$(spef))) \
+               $(foreach stage,$(2),--stage $(subst =, ,$(stage))) --out $(3)
+
+clock-report:
+	$(call CLOCK_REPORT,$(CLOCK_LAYOUT),$(CLOCK_STAGES),$(CHECKS_OUT)/clock_report)
+
+# The report must refuse the placed database, which has no clock tree yet
+clock-report-bad:
+	mkdir -p $(CHECKS_OUT)
+	if $(call CLOCK_REPORT,$(FLOW_OUT)/placed.odb,place=$(FLOW_OUT)/placed.odb,$(CHECKS_OUT)/clock_report_bad) \
+	     > $(CHECKS_OUT)/clock_report_bad.log 2>&1; then \
+	  echo "clock-report-bad: the placed database passed"; exit 1; fi
+	grep "FAIL SS clk: sinks hang on the clock port" $(CHECKS_OUT)/clock_report_bad.log
+	@echo "clock-report-bad: refused as expected"
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_OUT) $(EQUIVALENCE_FILES)
+
+# Hand-off views
+# VIEWS_STAGE=placed or cts gives a first look before routing, with estimated wires, and with ideal
+# clocks on a placed layout.
+VIEWS_DIR ?= $(BUILD_DIR)/views
+VIEWS_DB ?= $(FLOW_OUT)/final.odb
+VIEWS_STAGE ?= routed
+VIEWS_CORNERS := ss tt ff
+upper_corner = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+VIEWS_ENV = DESIGN_NAME=$(DESIGN_NAME) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_STAGE=$(VIEWS_STAGE)
+VIEWS_GDS ?= $(basename $(VIEWS_DB)).gds
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .v .pins _func.sdc _shift.sdc \
+              $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef) \
+              $(if $(filter routed,$(VIEWS_STAGE)),.gds))
+MODEL_SDC := $(VIEWS_DIR)/$(DESIGN_NAME)_func_model.sdc
+TOP_ROUTING_LAYER = $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/config.mk)
+NOTCH_ENV = $(shell sed -n 's/^export \(NOTCH_[A-Z]*\) = \(.*\)/\1=\2/p' $(OUTLINE_FILE))
+
+.PHONY: views liberty-boundary liberty-boundary-bad pair-timing pair-timing-bad
+
+$(VIEWS_DIR):
+	mkdir -p $@
+
+# Constraints of the models without input drivers
+# A driver on clk would count into every arc of a model, and the chip times its own drivers.
+$(MODEL_SDC): constraints/func.sdc | $(VIEWS_DIR)
+	sed -e '1c # Generated by make from constraints/func.sdc without its input drivers' -e '/^set_driving_cell/d' $< > $@
+	! grep -n set_driving_cell $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: constraints/%.sdc | $(VIEWS_DIR)
+	cp $< $@
+
+# Liberty model and parasitics, one session a corner
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(VIEWS_DB) $(MODEL_SDC) flow/views.tcl
+	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_LIBS="$(call corner_libs,$(call upper_corner,$*))" VIEWS_SDC=$(MODEL_SDC) \
+	VIEWS_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEWS_SETRC=$(PLATFORM_DIR)/setRC.tcl \
+	timeout 3600 $(PNR_VIEWS_RUN) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 || \
+	  { tail -5 $(VIEWS_DIR)/views_$*.log; echo "views: FAIL corner $*"; exit 1; }
+	grep "^views:" $(VIEWS_DIR)/views_$*.log
+
+# Abstract, netlist and pin order
+$(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME).pins &: $(VIEWS_DB) $(OUTLINE_FILE) \
+    flow/abstract.tcl flow/abstract_lef.py | $(VIEWS_DIR)
+	$(VIEWS_ENV) $(NOTCH_ENV) VIEWS_LIBS="$(call corner_libs,SS)" timeout 3600 $(PNR_VIEWS_RUN) flow/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 || \
+	  { tail -5 $(VIEWS_DIR)/abstract.log; echo "views: FAIL abstract"; exit 1; }
+	grep "^abstract:" $(VIEWS_DIR)/abstract.log
+	python3 flow/abstract_lef.py $(VIEWS_DIR)/$(DESIGN_NAME)_raw.lef --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  --outline $(OUTLINE_FILE) --source $(VIEWS_DB) --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef --pin-order $(VIEWS_DIR)/$(DESIGN_NAME).pins \
+	  --top-layer $(TOP_ROUTING_LAYER)
+
+# Layout as the flow streamed it beside the database
+$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(VIEWS_GDS) | $(VIEWS_DIR)
+	cp $< $@
+
+views: $(VIEW_FILES)
+
+# Liberty models against the routed block, within 10 ps at every port
+BOUNDARY_DIR := $(BUILD_DIR)/checks/liberty_boundary
+BOUNDARY_CLOCKS = $(if $(filter placed,$(VIEWS_STAGE)),ideal,propagated)
+LIBERTY_BOUNDARY = python3 checks/liberty_boundary.py --views $(VIEWS_DIR) --design $(DESIGN_NAME) --out $(1) \
+                   --timer "$(PNR_VIEWS_RUN)" --limit 10 --clocks $(BOUNDARY_CLOCKS) \
+                   $(foreach corner,$(2),--corner $(corner) "$(call corner_libs,$(call upper_corner,$(corner)))") $(3)
+
+liberty-boundary: $(VIEW_FILES)
+	$(call LIBERTY_BOUNDARY,$(BOUNDARY_DIR),$(VIEWS_CORNERS))
+
+# The check must refuse a slow model whose setup arc of halo_w_in[0] is 20 ps longer
+liberty-boundary-bad: $(VIEW_FILES)
+	mkdir -p $(BOUNDARY_DIR)_bad
+	awk -f tests/cases/liberty_boundary_bad/shift_arc.awk $(VIEWS_DIR)/$(DESIGN_NAME)_ss.lib > $(BOUNDARY_DIR)_bad/$(DESIGN_NAME)_ss.lib
+	! cmp -s $(VIEWS_DIR)/$(DESIGN_NAME)_ss.lib $(BOUNDARY_DIR)_bad/$(DESIGN_NAME)_ss.lib
+	if $(call LIBERTY_BOUNDARY,$(BOUNDARY_DIR)_bad,ss,--model ss=$(BOUNDARY_DIR)_bad/$(DESIGN_NAME)_ss.lib) \
+	     > $(BOUNDARY_DIR)_bad.log 2>&1; then \
+	  echo "liberty-boundary-bad: the shifted arc passed"; exit 1; fi
+	grep "FAIL ss halo_w_in\[0\] setup_rise" $(BOUNDARY_DIR)_bad.log
+	@echo "liberty-boundary-bad: refused as expected"
+
+# Two abutted copies timed flat at the slow and fast corners, in both modes
+PAIR_DIR := $(BUILD_DIR)/checks/pair_timing
+PAIR_CORNERS := ss ff
+PAIR_MODES := func shift
+PAIR_RUN = python3 checks/pair_timing.py --pair checks/pair_top.v --west $(4) --east $(VIEWS_DIR)/$(DESIGN_NAME)_$(2).spef \
+             -o $(1)/$(2)_$(3) > $(1)/$(2)_$(3).log 2>&1 && \
+           PAIR_CORNER=$(2) PAIR_MODE=$(3) PAIR_LIBS="$(call corner_libs,$(call upper_corner,$(2)))" \
+           PAIR_NETLIST=$(VIEWS_DIR)/$(DESIGN_NAME).v PAIR_TOP=checks/pair_top.v PAIR_SDC=$(PAIR_DIR)/pair_$(3).sdc \
+           PAIR_SPEF_WEST=$(1)/$(2)_$(3)_west.spef PAIR_SPEF_EAST=$(1)/$(2)_$(3)_east.spef \
+           PAIR_SPEF_JOINS=$(1)/$(2)_$(3)_joins.spef PAIR_REPORT=$(1)/$(2)_$(3).txt \
+           timeout 1800 $(PNR_VIEWS_RUN) checks/pair_timing.tcl >> $(1)/$(2)_$(3).log 2>&1
+
+checks/pair_top.v: rtl/$(DESIGN_NAME).sv checks/pair_top.py
+	python3 checks/pair_top.py --rtl $< -o $@
+
+$(PAIR_DIR)/pair_%.sdc: constraints/%.sdc checks/pair_top.py
+	mkdir -p $(PAIR_DIR)
+	python3 checks/pair_top.py --sdc $< -o $@
+
+pair-timing: $(VIEW_FILES) checks/pair_top.v checks/pair_timing.py $(foreach mode,$(PAIR_MODES),$(PAIR_DIR)/pair_$(mode).sdc)
+	status=0; \
+	$(foreach corner,$(PAIR_CORNERS),$(foreach mode,$(PAIR_MODES), \
+	  $(call PAIR_RUN,$(PAIR_DIR),$(corner),$(mode),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef) || status=1; \
+	  grep "^pair-timing:" $(PAIR_DIR)/$(corner)_$(mode).log || { tail -5 $(PAIR_DIR)/$(corner)_$(mode).log; status=1; }; \
+	  grep -q "^pair-timing: PASS" $(PAIR_DIR)/$(corner)_$(mode).log || status=1;)) \
+	exit $$status
+
+# The check must refuse the pair when the west copy's wires have eight times their resistance and capacitance
+pair-timing-bad: $(VIEW_FILES) checks/pair_top.v checks/pair_timing.py $(PAIR_DIR)/pair_func.sdc
+	mkdir -p $(PAIR_DIR)_bad
+	sed -f tests/cases/pair_timing_bad/scale_spef.sed $(VIEWS_DIR)/$(DESIGN_NAME)_ss.spef > $(PAIR_DIR)_bad/west_scaled.spef
+	! cmp -s $(VIEWS_DIR)/$(DESIGN_NAME)_ss.spef $(PAIR_DIR)_bad/west_scaled.spef
+	if $(call PAIR_RUN,$(PAIR_DIR)_bad,ss,func,$(PAIR_DIR)_bad/west_scaled.spef); then \
+	  echo "pair-timing-bad: the scaled copy passed"; exit 1; fi
+	grep -m 3 -E "^pair-timing: FAIL ss func (setup|hold)" $(PAIR_DIR)_bad/ss_func.log
+	@echo "pair-timing-bad: refused as expected"

@@ -29,6 +29,7 @@ export CONSTRAINT_CHECK_TCL = $(FLOW_DIR)/check_constraints.tcl
 export HALO_PIN_PITCH = 0.96
 export NORTH_PIN_PITCH = 0.48
 export PIXEL_PIN_PITCH = 0.96
+export PIN_STRAP_CLEARANCE = 0.15
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
@@ -36,6 +37,7 @@ export MAX_ROUTING_LAYER = M6
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_CHANNEL_WIDTH = 16.4
 export MACRO_ROW_GAP = 15.0
+export MACRO_PAIR_GAP = 0.432
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.7
@@ -43,6 +45,10 @@ export MACRO_ROWS_HALO_Y = 2.7
 # Power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/check_supply.tcl
+export M5_STRAP_PITCH = 5.4
+export M5_STRAP_OFFSET = 0.3
+export M5_STRAP_WIDTH = 0.12
+export M5_STRAP_SPACING = 0.072
 export M6_STRAP_PITCH = 10.8
 
 # Placement
@@ -50,3 +56,7 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/check_constraints.tcl
+
+# Clock tree and routing
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk

@@ -9,3 +9,10 @@ source $::env(CONSTRAINTS_DIR)/func.sdc
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core_clock -max 500 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+set_input_delay {*}$apb_clock -max 500 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_clock -min 0 -add_delay [get_ports scan_en]
+
+# Time scan_en into the APB registers on their own clock only
+# It changes only in shift, where both clocks run at 100 MHz, so the one-period bound of the functional
+# crossings does not apply; hold from either clock stays checked.
+set_false_path -setup -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]

@@ -44,13 +44,16 @@ proc put_macro {inst x y orient} {
 
 # Place one row of four banks, flush with the east edge
 # MY puts the pins on the right edge and R0 on the left, so the first and second bank face one
-# channel and the third and fourth another, while the second and third stand back to back.
+# channel and the third and fourth another, while the second and third stand back to back. These
+# two keep MACRO_PAIR_GAP apart, because their obstructions reach the macro edges on M1 to M4 and
+# would break the spacing rule where they touch.
 proc place_bank_row {indexes y} {
   upvar banks banks width width x_grid x_grid channel channel
+  set pair_gap [expr {int(ceil($::env(MACRO_PAIR_GAP) * [[ord::get_db_block] getDbUnitsPerMicron] / $x_grid)) * $x_grid}]
   set master [[dict get $banks [lindex $indexes 0]] getMaster]
   set macro_width [$master getWidth]
   set x [expr {(($width - $macro_width) / $x_grid) * $x_grid}]
-  foreach index [lreverse $indexes] orient {R0 MY R0 MY} gap [list 0 $channel 0 $channel] {
+  foreach index [lreverse $indexes] orient {R0 MY R0 MY} gap [list 0 $channel $pair_gap $channel] {
     set x [expr {$x - $gap}]
     put_macro [dict get $banks $index] $x $y $orient
     set x [expr {(($x - $macro_width) / $x_grid) * $x_grid}]
@@ -65,7 +68,8 @@ place_bank_row {4 5 6 7} $north_row
 
 # Place the line buffers at the west end of the band between the bank rows, facing one channel
 # They are centred in the band where the rows above and below them stay wide enough for taps,
-# and else stand on the south bank row.
+# and else stand one row halo above the south bank row. Line buffer 0 overhangs bank 0, and its
+# lowest pins need that gap to be reached without touching the bank's obstruction.
 set line_master [[dict get $lines 0] getMaster]
 set line_width [$line_master getWidth]
 set line_height [$line_master getHeight]
@@ -78,7 +82,8 @@ if {$gap < 0} {
 if {$gap >= $::env(MACRO_ROW_GAP) * $dbu} {
   set y [expr {(($band_low + $gap) / $y_grid) * $y_grid}]
 } else {
-  set y [expr {(($band_low + $y_grid - 1) / $y_grid) * $y_grid}]
+  set lift [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+  set y [expr {(($band_low + $lift + $y_grid - 1) / $y_grid) * $y_grid}]
 }
 set x [expr {(($notch_width + $x_grid - 1) / $x_grid) * $x_grid}]
 put_macro [dict get $lines 0] $x $y MY

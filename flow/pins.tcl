@@ -48,6 +48,23 @@ proc place_pin {name layer_name side position edge} {
   $pin setPlacementStatus FIRM
 }
 
+# Move an M5 pin along its edge, one pitch at a time, until it clears the M5 strap pairs
+# The straps stop short of the die edge, and a pin on the same track would face a strap end.
+proc clear_of_straps {position step} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pitch [expr {round($::env(M5_STRAP_PITCH) * $dbu)}]
+  set first [expr {round($::env(M5_STRAP_OFFSET) * $dbu)}]
+  set low [expr {round((0.5 * $::env(M5_STRAP_WIDTH) + $::env(PIN_STRAP_CLEARANCE)) * $dbu)}]
+  set high [expr {round((1.5 * $::env(M5_STRAP_WIDTH) + $::env(M5_STRAP_SPACING) + $::env(PIN_STRAP_CLEARANCE)) * $dbu)}]
+  while {1} {
+    set offset [expr {($position - $first) % $pitch}]
+    if {$offset < $pitch - $low && $offset > $high} {
+      return $position
+    }
+    incr position $step
+  }
+}
+
 # Expand a bus into its bits, lowest first
 proc bits {name count} {
   set names {}
@@ -82,10 +99,13 @@ set top_edge_pins [concat pix_tvalid pix_tuser pix_tlast [bits pix_tdata 24]]
 set side_edge_pins [lrange [bits pix_tdata 48] 24 end]
 set position [expr {$notch_width - $pixel_pitch}]
 foreach name $top_edge_pins {
+  set position [clear_of_straps $position [expr {-$pixel_pitch}]]
   place_pin $name M5 south $position $notch_height
   incr position [expr {-$pixel_pitch}]
 }
-set position [expr {$notch_height - $pixel_pitch}]
+
+# The side pins stay below the band between the bank rows, where the line buffers stand at the notch
+set position [expr {min($notch_height, $bank_height) - $pixel_pitch}]
 foreach name $side_edge_pins {
   place_pin $name M4 west $position $notch_width
   incr position [expr {-$pixel_pitch}]
@@ -101,7 +121,8 @@ set groups [list \
   [concat cnt_tvalid cnt_tlast [bits cnt_tdata 32]]]
 set count [llength [concat {*}$groups]]
 set span [expr {($count + 3 * [llength $groups]) * $north_pitch}]
-set north_end [expr {$width - 4 * [$bank_master getWidth] - 2 * round($::env(MACRO_CHANNEL_WIDTH) * $dbu)}]
+set north_end [expr {$width - 4 * [$bank_master getWidth] - 2 * round($::env(MACRO_CHANNEL_WIDTH) * $dbu) \
+  - round($::env(MACRO_PAIR_GAP) * $dbu)}]
 if {$span > $north_end} {
   error "pins: $count north pins at $::env(NORTH_PIN_PITCH) um do not fit west of the north bank row"
 }
@@ -109,9 +130,13 @@ set position [expr {($north_end - $span) / 2}]
 foreach group $groups {
   incr position [expr {2 * $north_pitch}]
   foreach name $group {
+    set position [clear_of_straps $position $north_pitch]
     place_pin $name M5 north $position $height
     incr position $north_pitch
   }
+}
+if {$position > $north_end} {
+  error "pins: the north pins run past the north bank row once they clear the straps"
 }
 
 # Check that every port has a pin

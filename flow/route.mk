@@ -1,0 +1,8 @@
+# LAMBARENE-ECP routing settings
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/stage_report.tcl
+export MIN_CLK_ROUTING_LAYER = M4
+export ROUTE_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export ROUTE_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)

@@ -1,0 +1,213 @@
+# Scan chain stitching by location
+
+read_db $::env(ODB_FILE)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core_chains 7
+
+# Follow a clock pin back through gates and buffers to its port
+proc clock_port {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Find the scan flops of each clock
+# A synchronizer's two flops stay together, first stage ahead, so that no chain ends on a first stage
+# and the first stage drives nothing outside its synchronizer.
+set flops {clk {} pclk {}}
+set sync_pairs {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  if {$port ni {clk pclk}} {
+    error "scan stitch: $name is clocked from '$port', not from clk or pclk"
+  }
+  if {[regexp {^(.*_sync)\.(stage|q|rst_sync_n)\$} $name -> prefix stage]} {
+    dict set sync_pairs $prefix $stage $inst
+    dict set sync_pairs $prefix port $port
+    continue
+  }
+  dict lappend flops $port $inst
+}
+
+# Place each synchronizer as one unit at its first stage
+set units {clk {} pclk {}}
+foreach {port members} $flops {
+  foreach inst $members {
+    set box [$inst getBBox]
+    dict lappend units $port [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [list $inst]]
+  }
+}
+set synchronizers 0
+dict for {prefix pair} $sync_pairs {
+  if {![dict exists $pair stage]} {
+    error "scan stitch: synchronizer ${prefix} has no first stage"
+  }
+  set first [dict get $pair stage]
+  set second [expr {[dict exists $pair q] ? [dict get $pair q] : [dict get $pair rst_sync_n]}]
+  set box [$first getBBox]
+  dict lappend units [dict get $pair port] [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [list $first $second]]
+  incr synchronizers
+}
+puts "scan stitch: [llength [dict get $units clk]] clk units and [llength [dict get $units pclk]] pclk units, $synchronizers synchronizers kept in pairs"
+
+# Order units west to east in columns, up one column and down the next
+# The column width that keeps the chain shortest grows with the area per flop.
+proc snake {units} {
+  set xs [lmap unit $units {lindex $unit 0}]
+  set ys [lmap unit $units {lindex $unit 1}]
+  set x_low [tcl::mathfunc::min {*}$xs]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - $x_low}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count 0
+  foreach unit $units {
+    incr count [llength [lindex $unit 2]]
+  }
+  set column [expr {max(1000.0, sqrt(3.0 * $width * $height / $count))}]
+  set keyed {}
+  foreach unit $units {
+    lassign $unit x y
+    set index [expr {int(($x - $x_low) / $column)}]
+    set key [expr {$index % 2 ? -$y : $y}]
+    lappend keyed [list $index $key $unit]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+# Split the core clock units into bands of equal flop count, lowest band on chain 0
+set core_units [lsort -integer -index 1 [dict get $units clk]]
+set total 0
+foreach unit $core_units {
+  incr total [llength [lindex $unit 2]]
+}
+set bands {}
+set band {}
+set filled 0
+set chain 0
+foreach unit $core_units {
+  lappend band $unit
+  incr filled [llength [lindex $unit 2]]
+  if {$chain < $core_chains - 1 && $filled >= round(double($total) * ($chain + 1) / $core_chains)} {
+    lappend bands $band
+    set band {}
+    incr chain
+  }
+}
+lappend bands $band
+lappend bands [dict get $units pclk]
+
+# Make a port buffer next to its pin
+proc port_buffer {name bterm} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set inst [odb::dbInst_create $block $master $name]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$box xMin], 0), [[$block getCoreArea] xMax] - [$master getWidth])}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set y [expr {([$box yMin] / $row_height) * $row_height}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Stitch each chain from scan_in to scan_out
+# Every SDFH drives its successor from QN, so a chain inverts at each flop.
+set listing [open $::env(CHAIN_FILE) w]
+puts $listing "# generated by flow/scan_stitch.tcl: chain order instance, order 0 next to scan_in, names as in the netlist"
+set chain 0
+foreach band $bands {
+  set ordered [concat {*}[lmap unit [snake $band] {lindex $unit 2}]]
+
+  # Drive the first flop from a buffer on scan_in
+  set in_bterm [$block findBTerm "scan_in\[$chain\]"]
+  set in_buffer [port_buffer "scan_in_buffer_$chain" $in_bterm]
+  [$in_buffer findITerm A] connect [$in_bterm getNet]
+  set net [odb::dbNet_create $block "scan_chain_${chain}_in"]
+  [$in_buffer findITerm Y] connect $net
+
+  set length 0
+  set previous [$in_buffer getBBox]
+  set order 0
+  foreach inst $ordered {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $net
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_chain_${chain}_$order"]
+      $output connect $net
+    }
+    set box [$inst getBBox]
+    incr length [expr {abs([$box xMin] - [$previous xMin]) + abs([$box yMin] - [$previous yMin])}]
+    set previous $box
+    puts $listing "$chain $order [string map {\\ {}} [$inst getName]]"
+    incr order
+  }
+
+  # Replace the tie on scan_out with a buffer from the last flop
+  set out_bterm [$block findBTerm "scan_out\[$chain\]"]
+  set out_net [$out_bterm getNet]
+  foreach iterm [$out_net getITerms] {
+    set tie [$iterm getInst]
+    if {![string match TIE* [[$tie getMaster] getName]]} {
+      error "scan stitch: scan_out\[$chain\] is driven by [$tie getName], not by a tie cell"
+    }
+    odb::dbInst_destroy $tie
+  }
+  set out_buffer [port_buffer "scan_out_buffer_$chain" $out_bterm]
+  [$out_buffer findITerm A] connect $net
+  [$out_buffer findITerm Y] connect $out_net
+  set box [$out_buffer getBBox]
+  incr length [expr {abs([$box xMin] - [$previous xMin]) + abs([$box yMin] - [$previous yMin])}]
+  puts [format "scan stitch: chain %d has %d flops, %.0f um from pin to pin" $chain $order [expr {double($length) / $dbu}]]
+  incr chain
+}
+close $listing
+
+# Check that no scan input is left on its D net
+set left 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set scan_net [[$inst findITerm SI] getNet]
+    if {$scan_net eq "NULL" || $scan_net eq [[$inst findITerm D] getNet]} {
+      incr left
+    }
+  }
+}
+if {$left} {
+  error "scan stitch: $left scan flops are not on a chain"
+}
+
+write_db $::env(STITCHED_ODB)
+write_def $::env(STITCHED_DEF)
