@@ -1,0 +1,4 @@
+# Netlist of a layout
+
+source [file join [file dirname [info script]] read_layout.tcl]
+write_verilog $::env(NETLIST_FILE)
