@@ -72,3 +72,11 @@ SIM_THREADS ?= 2
 SIM_RUN = $(SIM_TOOL) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps -f $(1) --top $(2)
 SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
 SIM_NETLIST_RUN = $(SIM_RUN) -nospecify
+
+# Layout scripts of the checks run on two threads
+CHECK_THREADS ?= 2
+PNR_CHECK_RUN = $(PNR_TOOL) -exit -no_init -threads $(CHECK_THREADS)
+
+# Hand-off views, the boundary check and the pair timing run on two threads
+VIEWS_THREADS ?= 2
+PNR_VIEWS_RUN = $(PNR_TOOL) -exit -no_init -threads $(VIEWS_THREADS)
