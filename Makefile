@@ -33,6 +33,8 @@ equivalence: $(SYNTH_DIR)/equivalence.ok
 
 equivalence-placed: $(FLOW_OUT)/equivalence.ok
 
+equivalence-final: $(FLOW_OUT)/equivalence_final.ok
+
 # Outline from the synthesized netlist, unless a frozen copy is committed
 OUTLINE_FILE := $(if $(wildcard flow/outline.mk),flow/outline.mk,$(FLOW_OUT)/outline.mk)
 OUTLINE_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
