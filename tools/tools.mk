@@ -45,24 +45,35 @@ $(SYNTH_DIR)/equivalence.ok: $(SYNTH_NETLIST) tools/eqcheck_job.py
 	  if [ $$status -ne 0 ]; then echo "eqcheck: not proved (exit $$status)"; exit 1; fi
 	touch $@
 
-# Equivalence of the placed netlist and the RTL
-# The placed netlist holds scan flops with scan_en held low; the scan outputs are still tied low.
-PLACED_EQ_DIR = $(realpath $(BUILD_DIR))/equivalence_placed
+# Equivalence of a layout's netlist and the RTL
+# The scan chains drive scan_out in the layout while the RTL ties it low, so scan_out leaves
+# both sides as a port; scan_en is held low, which also takes scan_in out of every path.
+SCAN_OUTPUTS := scan_out
 
-$(FLOW_OUT)/equivalence.ok: $(FLOW_OUT)/placed.odb $(SYNTH_NETLIST) tools/eqcheck_job.py flow/write_netlist.tcl
-	ODB_FILE=$(FLOW_OUT)/placed.odb NETLIST_FILE=$(FLOW_OUT)/placed.v $(PNR_RUN) flow/write_netlist.tcl > $(FLOW_OUT)/placed.v.log 2>&1 || { tail -5 $(FLOW_OUT)/placed.v.log; exit 1; }
-	rm -rf $(PLACED_EQ_DIR)
-	mkdir -p $(PLACED_EQ_DIR)/in
-	cp -r $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(SYNTH_DIR)/reference.findings $(SYNTH_DIR)/stages $(PLACED_EQ_DIR)/in/
-	cp $(FLOW_OUT)/placed.v $(PLACED_EQ_DIR)/in/placed.v
-	cd $(PLACED_EQ_DIR) && python3 $(PROJECT_DIR)/tools/eqcheck_job.py --top $(DESIGN_NAME) \
-	  --reference in/reference.v --netlist in/placed.v --stages in/stages \
+define layout_equivalence
+	rm -rf $(2)
+	mkdir -p $(2)/in
+	ODB_FILE=$(1) NETLIST_FILE=$(2)/layout.v $(PNR_RUN) flow/write_netlist.tcl > $(2)/layout.v.log 2>&1 || { tail -5 $(2)/layout.v.log; exit 1; }
+	python3 flow/drop_outputs.py $(2)/layout.v $(2)/in/layout.v $(addprefix --port ,$(SCAN_OUTPUTS))
+	$(SYNTH_TOOL) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
+	  -o $(2)/in/reference.v --findings $(2)/in/reference.findings $(RTL_FILES) > $(2)/reference.log 2>&1 || { tail -5 $(2)/reference.log; exit 1; }
+	cp -r $(SYNTH_DIR)/stages $(2)/in/stages
+	cd $(2) && python3 $(PROJECT_DIR)/tools/eqcheck_job.py --top $(DESIGN_NAME) \
+	  --reference in/reference.v --netlist in/layout.v --stages in/stages \
 	  --findings in/reference.findings --clock clk --clock pclk --reset rst_n --reset presetn \
 	  --constant scan_en=0 $(addprefix --lib ,$(SYNTH_LIBS)) --threads $(NUM_CORES) \
 	  --wall $(EQCHECK_WALL_S) -o eqcheck.yaml
-	cd $(PLACED_EQ_DIR) && $(EQUIVALENCE_TOOL) --config eqcheck.yaml > eqcheck.out 2>&1; \
-	  status=$$?; tail -5 eqcheck.out; \
-	  if [ $$status -ne 0 ]; then echo "equivalence of the placed netlist: not proved (exit $$status)"; exit 1; fi
+	cd $(2) && $(EQUIVALENCE_TOOL) --config eqcheck.yaml > eqcheck.out 2>&1; \
+	  status=$$?; tail -3 eqcheck.out; \
+	  if [ $$status -ne 0 ]; then echo "equivalence of $(1): not proved (exit $$status)"; exit 1; fi
+endef
+
+$(FLOW_OUT)/equivalence.ok: $(FLOW_OUT)/placed.odb $(SYNTH_NETLIST) tools/eqcheck_job.py flow/write_netlist.tcl flow/drop_outputs.py
+	$(call layout_equivalence,$(FLOW_OUT)/placed.odb,$(realpath $(BUILD_DIR))/equivalence_placed)
+	touch $@
+
+$(FLOW_OUT)/equivalence_final.ok: $(FLOW_OUT)/final.odb $(SYNTH_NETLIST) tools/eqcheck_job.py flow/write_netlist.tcl flow/drop_outputs.py
+	$(call layout_equivalence,$(FLOW_OUT)/final.odb,$(realpath $(BUILD_DIR))/equivalence_final)
 	touch $@
 
 # Simulation
