@@ -17,8 +17,8 @@ SYNTH_DIR := $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 FLOW_OUT := $(BUILD_DIR)/flow
 
-.PHONY: all synth outline check-constraints floorplan stitch place cts global-route route final power-sources equivalence equivalence-placed early \
-        check-floorplan check-floorplan-bad picture clean
+.PHONY: all synth outline check-constraints floorplan stitch place cts global-route route final power-sources equivalence equivalence-placed equivalence-final early \
+        check-floorplan check-floorplan-bad check-floorplan-final picture handoff signoff clean
 all: place
 
 $(SYNTH_DIR) $(FLOW_OUT):
@@ -371,3 +371,22 @@ pair-timing-bad: $(VIEW_FILES) checks/pair_top.v checks/pair_timing.py $(PAIR_DI
 	  echo "pair-timing-bad: the scaled copy passed"; exit 1; fi
 	grep -m 3 -E "^pair-timing: FAIL ss func (setup|hold)" $(PAIR_DIR)_bad/ss_func.log
 	@echo "pair-timing-bad: refused as expected"
+
+# Floorplan and scan targets on the final layout
+check-floorplan-final: $(FLOW_OUT)/final.odb
+	$(FLOORPLAN_CHECK) --floorplan $(FLOW_OUT)/floorplan.def $(FLOW_OUT)/final.def
+
+# Hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and the pin order
+handoff: views
+	@echo "handoff: $(VIEWS_DIR)"
+
+# Sign-off: the command on the final layout, then every check of the project's own,
+# including each check's refusal of its bad input
+PROJECT_CHECKS := equivalence-final check-floorplan-final reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad \
+                  clock-report clock-report-bad liberty-boundary liberty-boundary-bad pair-timing pair-timing-bad
+
+signoff: $(FLOW_OUT)/final.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES); verdict=$$?; \
+	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) NUM_CORES=$(NUM_CORES); checks=$$?; \
+	echo "signoff: command exit $$verdict, project checks exit $$checks"; \
+	test $$verdict -eq 0 && test $$checks -eq 0
