@@ -429,13 +429,28 @@ Sizes
 ~~~~~
 
 The SRAM footprints come from their LEF views: 33.25 x 84.0 um for each bank
-and 33.25 x 46.8 um for each line buffer, 25,456 um2 in all. With about
-10,000 um2 of standard cells and 53% starting utilization, the L needs
-(10,000 + 25,456) / 0.53 = 66,900 um2. A box of 318 x 245 um less a notch of
-111 x 98 um gives 67,000 um2. Two bank rows of 84 um leave a band of 77 um
-between them for the datapath, and four banks of 33.25 um with two channels
-fit the east leg's 207 um. These figures are replaced by those of the first
-synthesized netlist with scan flops, and then frozen with the RTL.
+and 33.25 x 46.8 um for each line buffer, 25,456 um2 in all. The first
+synthesized netlist with scan flops has 6,966 um2 of standard cells, so 53%
+starting utilization asks for (6,966 + 25,456) / 0.53 = 61,176 um2 inside the
+L. The outline, frozen with the RTL, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Bounding box
+     - 304.128 x 233.280 um (1.30:1)
+   * - Southwest notch
+     - 106.272 x 92.880 um (34.9% of the width, 39.8% of the height)
+   * - Area inside the L
+     - 61,076 um2
+
+The sizes sit on the placement grid (0.054 um in x, one 0.270 um row in y).
+Two bank rows of 84 um leave a band of 65 um between them for the datapath
+and the line buffers. Four banks of 33.25 um with two channels of 16.4 um fit
+the east leg's 198 um, and each channel holds the hold buffers of the two
+SRAM pin edges that face it.
 
 Power
 ~~~~~
