@@ -374,7 +374,7 @@ pair-timing-bad: $(VIEW_FILES) checks/pair_top.v checks/pair_timing.py $(PAIR_DI
 
 # Floorplan and scan targets on the final layout
 check-floorplan-final: $(FLOW_OUT)/final.odb
-	$(FLOORPLAN_CHECK) --floorplan $(FLOW_OUT)/floorplan.def $(FLOW_OUT)/final.def
+	$(FLOORPLAN_CHECK) --routed --floorplan $(FLOW_OUT)/floorplan.def $(FLOW_OUT)/final.def
 
 # Hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and the pin order
 handoff: views

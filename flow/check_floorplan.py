@@ -141,7 +141,7 @@ def check_utilization(block, dbu, l_area):
     return cells, macros, utilization
 
 
-def check_notch(block, dbu, notch_width, notch_height):
+def check_notch(block, dbu, notch_width, notch_height, routed):
     # Rows and cells
     rows = [row.getName() for row in block.getRows()
             if overlaps(microns(row.getBBox(), dbu), 0, 0, notch_width, notch_height)]
@@ -169,6 +169,11 @@ def check_notch(block, dbu, notch_width, notch_height):
     report("notch signals", not signal, f"{len(signal)} signal shapes in the notch")
 
     # Blockages that keep the later stages out
+    # A routed layout needs none, and the final DEF leaves them out: its notch is held to the
+    # rows, cells and shapes above instead.
+    if routed:
+        print("check_floorplan: SKIP notch blockages: a routed layout needs none; its notch is checked for rows, cells and shapes")
+        return
     placement = any(blockage.getBBox().xMin() <= 0 and blockage.getBBox().yMin() <= 0 and
                     blockage.getBBox().xMax() >= round(notch_width * dbu) and
                     blockage.getBBox().yMax() >= round(notch_height * dbu)
@@ -332,6 +337,7 @@ def main():
     parser.add_argument("--outline", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--macros", nargs="+", required=True)
+    parser.add_argument("--routed", action="store_true", help="the layout is routed, so the notch needs no blockages")
     args = parser.parse_args()
 
     # Inputs
@@ -373,7 +379,7 @@ def main():
     placed = read_layout(lefs, args.placed)
     cells, macros, utilization = check_utilization(placed, dbu, l_area)
     print(f"check_floorplan: placed utilization {100 * utilization:.1f}% inside the L ({cells:.0f} um2 cells)")
-    check_notch(placed, dbu, notch_width, notch_height)
+    check_notch(placed, dbu, notch_width, notch_height, args.routed)
     check_pins(placed, dbu, width, height, notch_width, notch_height)
     check_macros(placed, dbu, width, height, notch_width, notch_height, args.macros)
     check_scan(placed)
