@@ -50,3 +50,19 @@ unless the record says otherwise; before the clock tree they use ideal clocks.
      -
      -
      - 24 of 30 caught; 29 of 30 after the new cases
+   * - `005-back-end`
+     - final (GDS)
+     - +37.9
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 53,430 cells, 8,457 um2 cells, 9,234 hold buffers
+   * - `006-first-signoff`
+     - whole sign-off, both modes
+     - +37.9
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 24 checks passed; gatesim, structure, crossings, ir, record failed
