@@ -234,7 +234,8 @@ scan-shift-bad:
 CLOCK_LAYOUT ?= $(FLOW_OUT)/final.def
 CLOCK_STAGES ?= place=$(RESULTS_DIR)/3_place.odb cts=$(RESULTS_DIR)/4_1_cts.odb grt=$(RESULTS_DIR)/5_1_grt.odb \
                 route=$(RESULTS_DIR)/5_2_route.odb final=$(CLOCK_LAYOUT)
-CLOCK_SPEFS ?=
+# Routed layouts are timed with their extracted parasitics, the hand-off views' SPEF of each corner
+CLOCK_SPEFS ?= SS=$(BUILD_DIR)/views/$(DESIGN_NAME)_ss.spef TT=$(BUILD_DIR)/views/$(DESIGN_NAME)_tt.spef FF=$(BUILD_DIR)/views/$(DESIGN_NAME)_ff.spef
 corner_libs = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_$(1)_nldm_2*.lib*) \
               $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_$(1)_nldm_2*.lib*) \
               $(foreach macro,$(MACRO_VIEWS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
@@ -244,7 +245,7 @@ CLOCK_REPORT = python3 checks/clock_report.py --pnr "$(PNR_CHECK_RUN)" --layout 
                $(foreach spef,$(CLOCK_SPEFS),--spef $(subst =, ,$(spef))) \
                $(foreach stage,$(2),--stage $(subst =, ,$(stage))) --out $(3)
 
-clock-report:
+clock-report: $(foreach spef,$(CLOCK_SPEFS),$(word 2,$(subst =, ,$(spef))))
 	$(call CLOCK_REPORT,$(CLOCK_LAYOUT),$(CLOCK_STAGES),$(CHECKS_OUT)/clock_report)
 
 # The report must refuse the placed database, which has no clock tree yet
