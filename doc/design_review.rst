@@ -5,8 +5,7 @@ The plan was reviewed before design work, against the requirements alone,
 and its changes were reviewed again in the same way once the RTL had made them
 (R11 to R13). Each finding below shows a case that fails under the first plan, and
 the fix that the specification now carries. The last column names the bench
-run or flow run that shows the fix working. A run marked as planned has not
-been made yet.
+run or flow run that shows the fix working. Where a run has not met the fix yet, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -87,8 +86,9 @@ been made yet.
      - The block's share is 1.25%. The chip's M8 straps lie over block M6
        straps at most 25 um apart, with via stacks at most 25 um apart along
        them.
-     - Sign-off `ir` with sources only at the stated via stacks (planned with
-       the first routed database).
+     - Sign-off `ir` with sources only at the via stacks (run 006: 2.68% on
+       VDD and 2.79% on VSS with feeds on every second M6 strap pair, not yet
+       met; open in `signoff/pending`).
    * - R8
      - high
      - Halo and scan ports with a single 0.5 ns delay let each copy assume
@@ -97,8 +97,9 @@ been made yet.
      - Halo and scan ports carry a minimum delay of 0, so each copy repairs
        hold at its own pins. The port registers of an edge share one leaf
        buffer near the mean arrival.
-     - Constraints `func.sdc` (minimum 0 on halo and scan ports); two copies
-       timed flat at SS and FF (planned from the first clock tree on).
+     - Constraints `func.sdc` (minimum 0 on halo and scan ports);
+       `make pair-timing`, two routed copies timed flat at SS and FF in both
+       modes: worst hold +81.8 ps (scan, FF).
    * - R9
      - medium
      - SRAMs need 50 ps of hold. Clocked up to 80 ps after the registers that
@@ -106,8 +107,10 @@ been made yet.
      - SRAM clock pins sit 20 to 40 ps ahead of their driving registers,
        inside the 80 ps skew window; their inputs have over 500 ps of setup
        to spare.
-     - Clock tree report of SRAM pin arrivals and the hold buffer count at
-       each stage (planned with the first clock tree).
+     - `make clock-report` (SRAM leads at each corner, hold buffers per
+       stage: 6,918 after the tree, 9,234 in all, almost all on scan-in
+       paths). The leads lie from 8.1 to 51.8 ps over single registers, so
+       the 20 to 40 ps window is not yet met everywhere (open).
    * - R10
      - medium
      - Registering every bank and line-buffer bus at both ends costs about
@@ -117,7 +120,7 @@ been made yet.
        register, registers beside a macro only where placement needs them.
        The outline uses the SRAMs' LEF footprints and the first synthesized
        netlist with scan flops.
-     - First synthesis cell and area count in the run table.
+     - First synthesis cell and area count, run 001.
    * - R11
      - high
      - Window register at E+10, with column 0 decided in the same cycle as the
