@@ -66,3 +66,11 @@ unless the record says otherwise; before the clock tree they use ideal clocks.
      - 0
      - 0
      - 24 checks passed; gatesim, structure, crossings, ir, record failed
+   * - `007-static-drop`
+     - trial grids, whole flow
+     - +33.7 (global route)
+     - 0
+     - +6.8
+     - 1 track
+     - 6 new markers
+     - drop 0.77% / 1.156% on a grid that is not committed
