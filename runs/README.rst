@@ -74,3 +74,11 @@ unless the record says otherwise; before the clock tree they use ideal clocks.
      - 1 track
      - 6 new markers
      - drop 0.77% / 1.156% on a grid that is not committed
+   * - `008-signoff-open`
+     - whole sign-off, both modes
+     - +37.9
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - SIGNOFF OPEN, 27 passed, ir open
