@@ -3,6 +3,7 @@
   "files": [
     "rtl/clock_gate.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_delay.sv",
     "rtl/bit_sync.sv",
     "rtl/pixel_input.sv",
     "rtl/core_config.sv",
@@ -64,6 +65,7 @@
       "+test=array_end",
       "+test=reset_core",
       "+test=reset_apb",
+      "+test=reset_commit",
       "+test=config",
       "+test=dump_n1",
       "+test=dump_n2",

@@ -256,7 +256,9 @@ Registers
 ---------
 
 The APB4 slave has no wait states: `pready` is high while the slave is out of
-reset, and low while `presetn` or its synchronized reset holds it. `paddr[1:0]`
+reset. It is low from the second `pclk` edge at which `presetn` is low until
+the shadow registers leave their reset, two `pclk` cycles after the
+synchronized reset ends. `paddr[1:0]`
 is ignored. A byte lane is written only where its `pstrb` bit is set. Reads
 of write-only bits and of reserved bits return 0.
 
@@ -358,13 +360,17 @@ Requests that meet
        Shadow registers keep their values.
    * - `presetn` alone
      - The APB side returns to its reset state: shadow registers at their reset
-       values, sticky status cleared, no commit pending. `pready` is low until
-       the synchronized reset ends, so an access in the first cycle after
-       `presetn` rises waits and then completes normally. The core keeps its
-       working settings and goes on processing.
+       values, sticky status cleared, no commit pending. The commit request
+       clears at the second `pclk` edge at which `presetn` is low, and the
+       shadow registers take their reset values two `pclk` edges later.
+       `pready` is low until the shadow reset ends, so an access in the first
+       cycle after `presetn` rises waits and then completes normally. The core
+       keeps its working settings and goes on processing.
    * - `presetn` while a commit is pending
-     - Software must not do this. The commit may be cancelled, or taken at a
-       frame start in the next 4 `clk` cycles with a set that mixes written and
-       reset values.
+     - The commit is either applied with the whole set written before the
+       reset, at a frame start captured no later than 6 `clk` edges after the
+       second `pclk` edge at which `presetn` is low, or cancelled. A later frame
+       start never takes it. The frame runs with the old working set or with
+       the whole pending set, never with reset values or a mixture.
    * - Pixel beat in the first cycle after `rst_n` rises
      - Ignored, as is every beat until the first commit has been applied.

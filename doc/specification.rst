@@ -227,7 +227,10 @@ first commit has been applied. A frame start that arrives before then is
 ignored with its whole frame: no trailer, no frame number. The first frame
 start after the commit takes the committed set and is frame 0.
 
-`presetn` resets only the APB side. The interface guide gives the outcome of
+`presetn` resets only the APB side. It clears the commit request at once and
+resets the shadow registers two `pclk` cycles later, after the core has seen
+the request fall, so that a commit that `presetn` meets is either applied with
+the whole written set or cancelled. The interface guide gives the outcome of
 each reset alone, and of requests that meet a reset.
 
 Status events
@@ -272,8 +275,8 @@ Structure
      - Count beats of a dump pass.
    * - `apb_regfile`, `core_config`
      - APB4 slave with shadow registers on `pclk`; the commit handshake and working registers on `clk`.
-   * - `clock_gate`, `bit_sync`, `reset_sync`
-     - Wrappers of the kit's clock-gating cell and of the synchronizers.
+   * - `clock_gate`, `bit_sync`, `reset_sync`, `reset_delay`
+     - Wrappers of the kit's clock-gating cell, of the synchronizers and of the shadow registers' delayed reset.
 
 Statistics word
 ~~~~~~~~~~~~~~~

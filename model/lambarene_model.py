@@ -58,7 +58,7 @@ PENDING_FALL_PCLK = 4
 TRAILER_SEEN = (1, 110)
 STRAY_SEEN = (1, 40)
 DROP_SEEN = (0, 30)
-APB_RESET_READY = (5, 20)
+APB_RESET_READY = (5, 30)
 RESET_HALO_SETTLE = 12
 HALO_DELAY = 9
 POLL_LIMIT_PCLK = 2000
@@ -750,6 +750,7 @@ class ApbSide:
     def reset(self):
         self.shadow = Settings()
         self.commit = None
+        self.racing = None
 
 
 @dataclass
@@ -758,6 +759,7 @@ class Commit:
     high: float
     settings: Settings
     state: str = "pending"
+    deadline: int = None
 
 
 @dataclass
@@ -798,7 +800,11 @@ def register_kind(addr):
 # The whole bench: one or two copies, one APB command list
 
 class System:
-    def __init__(self, stimuli, commands, names=None):
+    # A commit that presetn meets is applied whole in the "taken" outcome, and cancelled in the "kept" one.
+    # A list gives the outcome of each such commit in turn.
+    def __init__(self, stimuli, commands, names=None, racing_outcome="taken"):
+        self.racing_outcome = racing_outcome
+        self.racing_count = 0
         self.stimuli = stimuli
         self.commands = commands
         self.names = names or [f"copy{index}" for index in range(len(stimuli))]
@@ -889,6 +895,23 @@ class System:
             side = self.apb[index]
             commit = side.commit
             clearing = self.in_reset_or_clearing(index, edge)
+            racing = side.racing
+            if racing is not None and not clearing:
+                side.racing = None
+                outcome = self.racing_outcome
+                if not isinstance(outcome, str):
+                    outcome = outcome[self.racing_count % len(outcome)]
+                self.racing_count += 1
+                if edge <= racing.deadline and outcome == "taken":
+                    racing.state = "applied"
+                    copy.working = racing.settings.copy()
+                    if not copy.configured:
+                        copy.configured = True
+                        copy.configured_seen.add(edge + APPLY_SEEN[0], edge + APPLY_SEEN[1], 1)
+                    copy.coverage.add("commits_taken_over_presetn")
+                else:
+                    racing.state = "cancelled"
+                    copy.coverage.add("commits_cancelled_by_presetn")
             if clearing and commit is not None and commit.state == "pending" \
                     and edge > math.floor(commit.low) + COMMIT_NEVER_EDGES:
                 raise ModelError(f"{copy.name}: frame start at edge {edge} meets a commit near the clearing sweep")
@@ -1044,9 +1067,17 @@ class System:
             self.advance(start_high)
             if op == OP_RESET_ASSERT:
                 for index, side in enumerate(self.apb):
+                    racing = None
                     if side.commit is not None and side.commit.state == "pending":
-                        raise ModelError("presetn asserted while a commit is pending")
+                        if side.commit.high + COMMIT_TAKEN_EDGES > start_low:
+                            raise ModelError("presetn asserted before the pending commit is settled")
+                        # The request clears at the second pclk edge with presetn low, the shadow set two edges later
+                        racing = side.commit
+                        racing.state = "racing"
+                        racing.deadline = math.floor(start_high + 2 * PCLK_RATIO) + COMMIT_TAKEN_EDGES
+                        self.copies[index].pending.add(start_low + PCLK_RATIO, start_high + 2 * PCLK_RATIO, 0)
                     side.reset()
+                    side.racing = racing
                 self.apb_reset_intervals.append((start_low, float("inf"), float("inf")))
                 self.presetn_assert = (start_low, start_high)
             elif op == OP_RESET_RELEASE:

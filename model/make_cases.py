@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 # LAMBARENE-ECP case generator
 
+import bisect
+import copy as copying
 import math
 import os
 import random
@@ -16,7 +18,8 @@ from lambarene_model import (  # noqa: E402
     OP_POLL, OP_READ, OP_RESET_ASSERT, OP_RESET_RELEASE, OP_WRITE, PCLK_RATIO,
     RESERVED_HALO, STATUS_CONFIGURED, STATUS_CORE_READY, STATUS_COMMIT_PENDING, STATUS_EVENT_DROPPED,
     STATUS_FRAME_ERROR, STATUS_HALO_ERROR, STATUS_STICKY, STATUS_TRAILER_LOST, Stimulus, System,
-    correct, halo_encode, is_candidate, parse_stream, pclk_edge_at_or_before, saturate, update_offset,
+    correct, halo_encode, is_candidate, parse_stream, pclk_edge_at_or_after, pclk_edge_at_or_before, saturate,
+    update_offset,
     update_variance,
 )
 
@@ -166,6 +169,7 @@ class CaseBuilder:
         self.fill_rng = random.Random(zlib.crc32(name.encode()))
         self.reserved_ranges = []
         self.checks = []
+        self.parts = []
 
     @property
     def cycle(self):
@@ -490,7 +494,7 @@ def write_hex(path, words, digits):
             handle.write(f"{word:0{digits}x}\n")
 
 
-def write_case(builder, system):
+def write_case(builder, system, other=None):
     folder = os.path.join(CASES, builder.name)
     os.makedirs(folder, exist_ok=True)
     for name in os.listdir(folder):
@@ -515,8 +519,68 @@ def write_case(builder, system):
     meta += [totals[0][0], totals[0][1], totals[0][2], builder.mode, builder.figure]
     for extra in totals[1:]:
         meta += list(extra)
+    if other is not None:
+        words, counts, checks = output_streams(other, cycles)
+        write_hex(os.path.join(folder, "events_other.hex"), words, 17)
+        write_hex(os.path.join(folder, "counts_other.hex"), counts, 9)
+        write_hex(os.path.join(folder, "halo_other.hex"), checks, 12)
+        write_hex(os.path.join(folder, "parts.hex"), builder.parts, 8)
+        meta.append(len(builder.parts))
     write_hex(os.path.join(folder, "meta.hex"), meta, 8)
     return cycles, totals
+
+
+def output_streams(system, cycles):
+    model = system.copies[0]
+    words = [(tlast << 64) | word for word, tlast, _ in model.words]
+    counts = [(tlast << 32) | word for word, tlast in model.counts]
+    checks = [(cycle << 16) | (side << 15) | value for cycle, side, value in system.halo_checks(0, cycles)]
+    return words, counts, checks
+
+
+# Part of the run that each event word, count beat and halo check belongs to
+def stream_parts(builder, system, cycles):
+    model = system.copies[0]
+    word_parts = []
+    for attempt, result in model.frames:
+        part = bisect.bisect_right(builder.parts, attempt.start) - 1
+        word_parts += [part] * (len(result.events) + 1)
+    check_parts = [bisect.bisect_right(builder.parts, cycle) - 1 for cycle, _, _ in system.halo_checks(0, cycles)]
+    return word_parts, check_parts
+
+
+# Each part may follow either outcome on its own, so a run that mixes them must give each part's own words
+def check_outcomes(builder, taken, kept):
+    cycles = len(builder.stimuli[0])
+    first = output_streams(taken, cycles)
+    other = output_streams(kept, cycles)
+    for name, one, two in zip(("event words", "count beats", "halo checks"), first, other):
+        if len(one) != len(two):
+            raise ModelError(f"{builder.name}: the two outcomes give {len(one)} and {len(two)} {name}")
+    if first[1] != other[1]:
+        raise ModelError(f"{builder.name}: the two outcomes give different count beats")
+    if [check >> 14 for check in first[2]] != [check >> 14 for check in other[2]]:
+        raise ModelError(f"{builder.name}: the two outcomes check the halo outputs at different cycles")
+    for one, two in zip(builder.commands, kept.commands):
+        if one.word() != two.word():
+            raise ModelError(f"{builder.name}: APB command at {one.at} ({one.note}) expects other data in the two outcomes")
+    word_parts, check_parts = stream_parts(builder, taken, cycles)
+    differing = set()
+    for pattern in (("taken", "kept"), ("kept", "taken")):
+        mixed = System(builder.stimuli, copying.deepcopy(builder.commands), racing_outcome=pattern).run()
+        words, _, checks = output_streams(mixed, cycles)
+        for stream, parts, one, two in ((words, word_parts, first[0], other[0]),
+                                        (checks, check_parts, first[2], other[2])):
+            for index, value in enumerate(stream):
+                wanted = one[index] if pattern[parts[index] % 2] == "taken" else two[index]
+                if value != wanted:
+                    raise ModelError(f"{builder.name}: part {parts[index]} depends on the outcome of the part before it")
+                if one[index] != two[index]:
+                    differing.add(parts[index])
+    if not differing:
+        raise ModelError(f"{builder.name}: no part tells the two outcomes apart")
+    print(f"  outcomes: {len(differing)} of {len(builder.parts)} parts tell the two outcomes apart, and no part "
+          f"depends on the outcome of the part before it", flush=True)
 
 
 # Bench runs
@@ -823,6 +887,85 @@ def build_reset_apb():
                         (ADDR_GAIN + 4 * 7, 0x80), (ADDR_GAIN + 4 * 127, 0x80)):
         builder.read(builder.apb_cursor, addr, expect=value, note="reset value after presetn")
     builder.read(frames[1].end + 200, ADDR_STATUS, expect=STATUS_CORE_READY | STATUS_CONFIGURED, note="final STATUS")
+    return builder
+
+
+# The two sets differ in these gains, and every other gain stays at 0x80
+RACE_OFFSETS = range(0, 19)
+RACE_WORKING_GAINS = {0: 0x88, 1: 0x86, 42: 0x84, 87: 0x8A, 126: 0x87, 127: 0x89}
+RACE_PENDING_GAINS = {0: 0x78, 1: 0x7A, 42: 0x7C, 87: 0x76, 126: 0x79, 127: 0x77}
+
+
+def build_reset_commit():
+    rng = random.Random(1414)
+    sensor = Sensor(rng)
+    builder = CaseBuilder("reset_commit")
+    five_rows = {"kind": "truncate", "row": 5, "beat": 0}
+    last_row = {"kind": "gap", "row": 5, "beat": 1}
+
+    # Write back to back, and give the cycle by which the COMMIT write has completed. Each transfer may start
+    # on the pclk edge that ends the one before or on the next.
+    def settings(at, **values):
+        builder.apb_cursor = max(builder.apb_cursor, at)
+        first = builder.apb_cursor
+        start_count = len(builder.commands)
+        for addr, value in ((ADDR_CONTROL, values.get("learn")), (ADDR_TAU, values.get("tau")),
+                            (ADDR_SHIFT, values.get("k")), (ADDR_FRAMES, values.get("frames"))):
+            if value is not None:
+                builder.write(builder.apb_cursor, addr, value)
+                builder.follow()
+        for column, gain in values.get("gains", {}).items():
+            builder.write(builder.apb_cursor, ADDR_GAIN + 4 * column, gain, note=f"GAIN[{column}]")
+            builder.follow()
+        builder.commit(builder.apb_cursor, note=values["note"])
+        transfers = len(builder.commands) - start_count
+        return math.ceil(pclk_edge_at_or_after(first) + 3 * PCLK_RATIO * transfers)
+
+    # Learn frame rows 0 to 3 at eight times the dark level, and codes of 0 below them
+    learn_codes = [[8 * sensor.dark_of(row, column) if row < 4 else 0 for column in range(COLUMNS)]
+                   for row in range(FRAME_ROWS)]
+
+    # Events on the changed gains, tau probes beside them at the edges and quiet pixels that show k a frame later
+    def test_codes(later):
+        codes = [[sensor.dark_of(row, column) if row < 4 else 0 for column in range(COLUMNS)]
+                 for row in range(FRAME_ROWS)]
+        for column in (1, 42, 87, 126):
+            codes[1][column] += 200
+        for column in (20, 60, 100):
+            codes[1][column] += 100 if later else -30
+        for column in (0, 127):
+            codes[2][column] += 13
+            codes[3][column] += 150
+        return codes
+
+    for offset in RACE_OFFSETS:
+        builder.parts.append(builder.cycle)
+        builder.reset(16)
+        builder.poll(builder.cycle + 260, ADDR_STATUS, STATUS_CORE_READY, STATUS_CORE_READY, allow=140,
+                     note="CORE_READY")
+        done = settings(builder.apb_cursor, learn=1, k=3, frames=9, note="learn set")
+        builder.idle_until(done + 10)
+        learn = builder.frame(learn_codes, fault=five_rows)
+
+        # Working set: tau 2.0, k = 5, N = 9
+        done = settings(learn.edge + 30, learn=0, tau=0x20, k=5, gains=RACE_WORKING_GAINS, note="working set")
+        builder.idle_until(max(done + 10, learn.start + 5 * BEATS))
+        working = builder.frame(test_codes(True), fault=five_rows)
+
+        # Pending set: tau 4.0, k = 7, N = 11. presetn is driven after pclk edge m, and the test frame's
+        # first beat is captured at clk edge 5 m + 3 + offset.
+        done = settings(working.edge + 30, tau=0x40, k=7, frames=11, gains=RACE_PENDING_GAINS, note="pending set")
+        edge = math.ceil((max(done + 10, working.start + 5 * BEATS) - 1) / PCLK_RATIO)
+        start = builder.presetn(1 + PCLK_RATIO * edge, 0)
+        builder.idle_until(PCLK_RATIO * edge + 2 + offset)
+        test = builder.frame(test_codes(False), fault=five_rows)
+        release = builder.presetn(start.at + 4 * PCLK_RATIO, 1)
+        builder.read(release.at, ADDR_TAU, expect=0x10, note="first access after presetn")
+        builder.read(builder.apb_cursor, ADDR_COMMIT, expect=0, note="no commit after presetn")
+
+        # The next frame shows the k that the test frame ran with
+        builder.frame(test_codes(True), fault=last_row)
+        builder.idle(100)
     return builder
 
 
@@ -1347,6 +1490,7 @@ RUNS = [
     ("array_end", build_array_end),
     ("reset_core", build_reset_core),
     ("reset_apb", build_reset_apb),
+    ("reset_commit", build_reset_commit),
     ("config", build_config),
     ("dump_n1", build_dump_n1),
     ("dump_n2", build_dump_n2),
@@ -1364,6 +1508,10 @@ def make_run(name, build):
     print(f"  {len(builder.stimuli[0])} cycles, {len(builder.commands)} APB commands; running the model", flush=True)
     system = System(builder.stimuli, builder.commands,
                     names=["west", "east"] if builder.copies > 1 else None).run()
+    other = None
+    if builder.parts:
+        other = System(builder.stimuli, copying.deepcopy(builder.commands), racing_outcome="kept").run()
+        check_outcomes(builder, system, other)
     check_stimulus(builder, system)
     for check in builder.checks:
         check(system)
@@ -1373,7 +1521,7 @@ def make_run(name, build):
     for copy in system.copies:
         if builder.mode == 0 and copy.drops_possible:
             raise ModelError(f"{name}: {copy.name} could drop an event or lose a trailer at some FIFO depth")
-    cycles, totals = write_case(builder, system)
+    cycles, totals = write_case(builder, system, other)
     for copy, (events, counts, checks) in zip(system.copies, totals):
         side = f" {copy.name}" if builder.copies > 1 else ""
         frames = len(copy.frames)

@@ -53,4 +53,4 @@ reason = "single-bit levels and toggles, each into a two-flop synchronizer"
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regfile.shadow_tau", "u_apb_regfile.shadow_learn", "u_apb_regfile.shadow_k", "u_apb_regfile.g_gain[*].gain", "u_apb_regfile.shadow_frames"]
-reason = "the shadow registers are held while the commit request is high, and the core loads them only under the synchronized request"
+reason = "the shadow registers are held while the commit request is high, and presetn resets them two pclk cycles after it clears the request, after the last load that the synchronized request allows; the core loads them only under the synchronized request"
