@@ -67,10 +67,10 @@
       "+test=reset_apb",
       "+test=reset_commit",
       "+test=config",
-      "+test=dump_n1",
-      "+test=dump_n2",
+      "+test=dump",
       "+test=saturation",
-      "+test=frame_error"
+      "+test=frame_error",
+      "+test=dump_error"
     ]
   },
   "spec": "doc/specification.rst",

@@ -27,7 +27,7 @@ run or flow run that shows the fix working. Where a run has not met the fix yet,
        first beat; the resolver, update and packer stages switch with the new
        frame's first window.
      - Bench runs `config` (tau, k and learn changed between back-to-back
-       frames) and `dump_n2` (events in own row 127 at columns 0 to 7 and 92
+       frames) and `dump` (events in own row 127 at columns 0 to 7 and 92
        to 127).
    * - R2
      - high
@@ -35,7 +35,7 @@ run or flow run that shows the fix working. Where a run has not met the fix yet,
        count and writes 0, losing the frame's own event, so every later map is
        zero.
      - A dump pass writes back 1 for an event and 0 otherwise.
-     - Bench runs `dump_n1` (four frames or more) and `dump_n2`.
+     - Bench run `dump` (N = 1 over four frames, then N = 2).
    * - R3
      - medium
      - Gains applied from the cycle that they are written. A full reload over
@@ -64,7 +64,7 @@ run or flow run that shows the fix working. Where a run has not met the fix yet,
        still needs row 128's first word and row 129's first two columns.
      - The slot pointer advances once per stored row. The deferred window and
        write-back take their data from registers loaded as the words pass.
-     - Bench runs `dump_n2` and `workload` (back-to-back frames with events
+     - Bench runs `dump` and `workload` (back-to-back frames with events
        and quiet windows at own row 127, column 0).
    * - R6
      - low

@@ -220,7 +220,8 @@ After the events of a frame comes one trailer word, with `evt_tlast` set.
    * - 59
      - The frame was a dump pass
    * - 58:48
-     - 0
+     - Resume position of a count map that this frame left open at an error
+       (16 x own row + word, the first word not written back), otherwise 0
    * - 47:32
      - Events dropped in this frame
    * - 31:16
@@ -246,11 +247,29 @@ set. `evt_tvalid` never falls and `evt_tdata` never changes while
 Count stream
 ------------
 
-A dump pass sends the counts of own rows 0 to 127 in row order, 32 beats a
-row, one beat for each input beat of frame rows 1 to 128.
-`cnt_tdata[8i+7:8i]` is the count of column 4b+i. `cnt_tlast` is set on the
-4,096th beat. If a frame error ends a dump pass before that beat, one closing
-beat with `cnt_tdata = 0` and `cnt_tlast = 1` follows the beats already sent.
+A dump pass sends each statistics word of own rows 0 to 127 when it writes the
+word back, as two beats on consecutive cycles. Word w of a row holds columns
+8w to 8w+7. In beat h of the word (h = 0 first), `cnt_tdata[8i+7:8i]` is the
+count of column 8w+4h+i. A count map is 4,096 beats, and `cnt_tlast` is set
+on its last beat only.
+
+The words leave row by row, in write-back order: words 1 to 15 of a row, then
+its word 0. In a map that no error interrupts, beats 32r+2w-2 and 32r+2w-1
+hold word w of own row r for w = 1 to 15, and beats 32r+30 and 32r+31 hold
+its word 0.
+
+A frame error can interrupt a map. Its beats already sent stay valid, and the
+next processed frame sends the rest of the map with no beat repeated. Each
+row still fills 32 consecutive beats of the map, and only the place of a
+word 0 can change. When the trailer of an interrupted frame gives the resume
+position 16R+W with W > 0, word 0 of own row R left at the error, right after
+word W-1, so the beats of that row hold words 1 to W-1, word 0, and words W
+to 15. A later trailer of the same map with a resume position in the same row
+does not move that word 0 again. With W = 0 the row keeps its order. For
+example, a gap after beat 15 of frame row 60 gives the resume position 936
+(own row 58, word 8): the interrupted frame sends rows 0 to 57 and then words
+1 to 7 and word 0 of row 58, and the next frame sends words 8 to 15 of row 58
+and rows 59 to 127, with `cnt_tlast` on the last beat of row 127.
 
 Registers
 ---------
@@ -352,7 +371,8 @@ Requests that meet
      - The bit ends set. An event is never lost by a clear.
    * - `rst_n` alone
      - The core returns to its reset state: FIFO emptied, streams idle, working
-       settings at their reset values, frame number and batch count at 0. It
+       settings at their reset values, frame number and batch count at 0, no
+       count map open. It
        then clears every bank word (about 256 cycles), ignores the input until
        the first commit has been applied, and drives the reserved halo code.
        The APB side cancels a pending commit once it sees CORE_READY fall, and

@@ -156,12 +156,17 @@ Count maps
 
 The core counts the frames whose events are in the counts (the batch count,
 0 after `rst_n`). A frame is a dump pass when, at its start, the batch count is
-at least N. A dump pass sends the count of every own pixel, as it stood when
-the frame started, on the count stream (one beat for each input beat of frame
-rows 1 to 128), and its write-backs store the counts of the table above, so its
-own events start the next batch. After a dump pass the batch count is 1, after
-a normal pass it grows by one (up to 255). With N = 1 every frame but the first
-after `rst_n` is a dump pass.
+at least N, or when a count map is still open (see Frame errors). A dump pass
+sends the count map on the count stream and clears it. Each statistics word
+leaves when its write-back is made, with the counts that its update read
+returned, which are the counts as they stood when the frame started. The
+write-back stores the counts of the table above, so the pass's own events
+start the next batch. A count is therefore sent exactly when it is cleared.
+
+A map holds the 2,048 words of own rows 0 to 127 in write-back order: row by
+row, words 1 to 15 and then word 0, which waits for the window of column 0.
+After a dump pass the batch count is 1, after a normal pass it grows by one
+(up to 255). With N = 1 every frame but the first after `rst_n` is a dump pass.
 
 Settings and commit
 ~~~~~~~~~~~~~~~~~~~
@@ -178,9 +183,10 @@ Trailer
 ~~~~~~~
 
 After the last event of a frame the packer writes the trailer. It holds the
-frame number, the events written and dropped, and the frame's error, halo
-error, learn and dump bits. Every frame that the core processes gets a
-trailer, an aborted one too.
+frame number, the events written and dropped, the frame's error, halo error,
+learn and dump bits, and the resume position of a count map that a frame
+error left open. Every frame that the core processes gets a trailer, an
+aborted one too.
 
 Special cases
 -------------
@@ -193,10 +199,28 @@ to the error position are used as usual. Windows whose completing beat lies at
 or after the error position are not decided: they raise no event and change no
 statistics. The frame ends at the error, its trailer has the error bit set,
 STATUS.FRAME_ERROR is set, and both halo outputs carry the reserved code until
-the next frame replaces them. A dump pass that ends early sends only the count
-beats of the beats it used, then a closing beat. Counts of pixels that were
-written back before the error are then lost to the collector, which must treat
-that batch as damaged.
+the next frame replaces them.
+
+A frame that ends at an error still writes back every word whose update read
+it made, which is word w of own row r when beat 2w of frame row r+2 came
+before the error position. Word 0 of the row in progress is written back at
+the error with its decided columns. In a dump pass each of these words is sent
+and cleared as usual, and the count of a pixel whose window was not decided
+is sent and cleared with its word. The words written back are the first P
+words of the map in row and word order, where P = 16r + w names the first
+word not written back. An error on beat 31 of frame row 129 leaves no word
+behind, so that map is complete.
+
+Otherwise the map stays open at the resume position P, and the next frame
+that the core processes resumes it, whatever the batch count. That frame sends
+and clears the words of the map from P on, and counts the words below P as a
+normal pass does, because they already hold the new batch. It adds one to the
+batch count, since the interrupted pass started that batch. If it ends at an
+error too, the map stays open at the larger of P and its own first word not
+written back. A new map never starts while one is open. The trailer of the
+interrupted frame has its error and dump bits set and gives P, and the
+interface guide states where the words of a resumed map leave. No status bit
+besides FRAME_ERROR marks an open map.
 
 A frame start soon after a frame error can meet the old frame's last
 write-backs of own row 0. They are written a word at a time, about 17 cycles
@@ -272,7 +296,7 @@ Structure
    * - `event_packer`
      - FIFO of `EVENT_FIFO_DEPTH` words, up to three writes a cycle and one read, and the trailer.
    * - `count_stream`
-     - Count beats of a dump pass.
+     - Two count beats for each word that a dump pass writes back, and the end of each map.
    * - `apb_regfile`, `core_config`
      - APB4 slave with shadow registers on `pclk`; the commit handshake and working registers on `clk`.
    * - `clock_gate`, `bit_sync`, `reset_sync`, `reset_delay`

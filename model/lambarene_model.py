@@ -127,13 +127,24 @@ def event_word(row, column, residual, cluster, frame):
         | ((cluster & 0xFFFF) << 20) | (frame & 0xFFFF)
 
 
-def trailer_word(frame, written, dropped, error, halo_error, learn, dump):
+def trailer_word(frame, written, dropped, error, halo_error, learn, dump, resume=0):
     return (1 << 63) | (int(error) << 62) | (int(halo_error) << 61) | (int(learn) << 60) \
-        | (int(dump) << 59) | ((dropped & 0xFFFF) << 32) | ((written & 0xFFFF) << 16) | (frame & 0xFFFF)
+        | (int(dump) << 59) | ((resume & 0x7FF) << 48) | ((dropped & 0xFFFF) << 32) | ((written & 0xFFFF) << 16) \
+        | (frame & 0xFFFF)
 
 
 def count_word(counts):
     return counts[0] | (counts[1] << 8) | (counts[2] << 16) | (counts[3] << 24)
+
+
+# Statistics words in the order of their write-backs: words 1 to 15 of a row, then its word 0
+MAP_WORDS = OWN_ROWS * COLUMNS // 8
+WRITE_BACK_ORDER = list(range(1, COLUMNS // 8)) + [0]
+
+
+# Words that a frame writes back: one for each even beat of frame rows 2 to 129 that it used
+def words_written(used):
+    return min(MAP_WORDS, max(0, (used - 2 * BEATS + 1) // 2))
 
 
 # Clocks
@@ -497,6 +508,8 @@ class FrameResult:
     counts: list
     error: bool
     halo_error: bool
+    resumed: bool = False
+    resume: int = None
 
 
 class Copy:
@@ -524,6 +537,7 @@ class Copy:
         self.configured = False
         self.frame_number = 0
         self.batch = 0
+        self.resume = None
 
     # Correction of every beat that the frame used
     def correct(self, attempt, settings):
@@ -568,7 +582,10 @@ class Copy:
 
     # Windows, events, statistics and counts
     def resolve(self, attempt, settings, codes, residuals, flags, halo_west, halo_east):
-        dump = self.batch >= settings.frames
+        resumed = self.resume is not None
+        dump = resumed or self.batch >= settings.frames
+        first_word = self.resume if resumed else 0
+        written = words_written(attempt.used)
         number = self.frame_number
         coverage = self.coverage
         if settings.learn:
@@ -577,15 +594,29 @@ class Copy:
             coverage.add("dump_frames")
         coverage.note("k", settings.k)
         coverage.note("tau", settings.tau)
+        if resumed:
+            coverage.add("resumed_maps")
+
+        # A dump pass sends and clears each word of the map at its write-back,
+        # with the counts that it read, from the resume position on
         count_beats = []
+        dumped = set()
+        reached = first_word
         if dump:
-            for index in range(BEATS, min(attempt.used, (OWN_ROWS + 1) * BEATS)):
-                row, beat = divmod(index, BEATS)
-                count_beats.append((count_word(self.counters[row - 1][4 * beat:4 * beat + 4]),
-                                    1 if index == (OWN_ROWS + 1) * BEATS - 1 else 0))
-            if attempt.used < (OWN_ROWS + 1) * BEATS:
-                count_beats.append((0, 1))
-                coverage.add("closing_beats")
+            reached = max(first_word, written)
+            for own_row in range(OWN_ROWS):
+                for word in WRITE_BACK_ORDER:
+                    index = own_row * (COLUMNS // 8) + word
+                    if first_word <= index < written:
+                        dumped.add(index)
+                        counters = self.counters[own_row]
+                        count_beats.append((count_word(counters[8 * word:8 * word + 4]), 0))
+                        count_beats.append((count_word(counters[8 * word + 4:8 * word + 8]), 0))
+                        counters[8 * word:8 * word + 8] = [0] * 8
+            if reached == MAP_WORDS:
+                count_beats[-1] = (count_beats[-1][0], 1)
+            elif attempt.kind != "killed":
+                coverage.add("interrupted_maps")
 
         west = []
         east = []
@@ -674,7 +705,7 @@ class Copy:
                         coverage.add("events_edge_row")
                     if window_halo_error:
                         coverage.add("halo_error_events")
-                    if dump:
+                    if own_row * (COLUMNS // 8) + column // 8 in dumped:
                         self.counters[own_row][column] = 1
                     else:
                         if count == COUNT_MAX - 1:
@@ -702,8 +733,6 @@ class Copy:
                             coverage.add("quiet_row127_column0")
                     elif quiet:
                         coverage.add("quiet_kept_halo_error")
-                    if dump:
-                        self.counters[own_row][column] = 0
             if triple.get(BEATS - 1, 0) >= 2 and any(event[1] == 0 for event in row_events):
                 coverage.add("three_event_cycles")
             for own, column, residual, cluster in row_events:
@@ -716,7 +745,8 @@ class Copy:
                                                 attempt.end_cycle if attempt.kind == "killed" else None,
                                                 len(self.fifo_words)))
         error = attempt.kind not in ("complete",)
-        return FrameResult(number, settings, dump, events, count_beats, error, halo_error)
+        resume = reached if dump and reached < MAP_WORDS else None
+        return FrameResult(number, settings, dump, events, count_beats, error, halo_error, resumed, resume)
 
     def finish_frame(self, attempt, result):
         settings = result.settings
@@ -727,7 +757,7 @@ class Copy:
         for own, column, residual, cluster in result.events:
             self.words.append((event_word(own, column, residual, cluster, result.number), 0, result.number))
         self.words.append((trailer_word(result.number, len(result.events), 0, result.error, result.halo_error,
-                                        settings.learn, result.dump), 1, result.number))
+                                        settings.learn, result.dump, result.resume or 0), 1, result.number))
         self.counts.extend(result.counts)
         self.fifo_words.append(FifoWord(result.number, "trailer", attempt.end_cycle, False, None, len(self.fifo_words)))
         self.frames.append((attempt, result))
@@ -737,7 +767,9 @@ class Copy:
         if result.halo_error:
             self.coverage.add("halo_error_frames")
             self.status[STATUS_HALO_ERROR].add(attempt.end_cycle + TRAILER_SEEN[0], attempt.end_cycle + TRAILER_SEEN[1], 1)
-        self.batch = 1 if result.dump else min(self.batch + 1, 255)
+        # A frame that resumes a map adds to the batch that the interrupted pass began
+        self.resume = result.resume
+        self.batch = 1 if result.dump and not result.resumed else min(self.batch + 1, 255)
         self.frame_number = (self.frame_number + 1) & 0xFFFF
 
 

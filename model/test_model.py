@@ -197,8 +197,9 @@ def test_counts_and_dump_pass():
     result = run_frame(copy, flat_codes(), settings=Settings(frames=2))
     assert result.dump
     assert len(result.counts) == 4096
-    assert result.counts[10 * BEATS + 10] == (count_word([2, 0, 0, 0]), 0)
+    assert result.counts[10 * BEATS + 8] == (count_word([2, 0, 0, 0]), 0)
     assert result.counts[-1][1] == 1
+    assert sum(tlast for _, tlast in result.counts) == 1
     assert copy.counters[10][40] == 0
 
 
@@ -222,9 +223,90 @@ def test_aborted_frame():
     used = 8 * BEATS + 14
     result = run_frame(copy, codes, settings=Settings(frames=1), used=used, kind="gap")
     assert [(row, column) for row, column, _, _ in result.events] == [(6, 53)]
-    assert len(result.counts) == used - BEATS + 1
-    assert result.counts[-1] == (0, 1)
+    assert len(result.counts) == 2 * (6 * 16 + 7)
+    assert not any(tlast for _, tlast in result.counts)
     assert result.error
+    assert result.resume == 6 * 16 + 7
+
+
+# Count maps cut by frame errors
+
+def map_copy(events):
+    copy = settled_copy()
+    codes = flat_codes()
+    for row, column in events:
+        codes[row + 1][column] = 400
+    return copy, codes
+
+
+def test_interrupted_map_sends_written_words():
+    # A gap after beat 15 of frame row 60 leaves words 0 to 7 of own row 58 written back
+    copy, codes = map_copy([(58, 20), (58, 70), (20, 5)])
+    run_frame(copy, codes, settings=Settings(frames=2))
+    copy.counters[58][61] = 3
+    copy.counters[58][100] = 4
+    result = run_frame(copy, codes, settings=Settings(frames=1), used=60 * BEATS + 16, kind="gap")
+    assert result.dump and result.error and result.resume == 58 * 16 + 8
+    assert len(result.counts) == 2 * result.resume
+    row = result.counts[58 * BEATS:]
+    assert row[2] == (count_word([0, 0, 0, 0]), 0)
+    assert row[3] == (count_word([1, 0, 0, 0]), 0)
+    assert row[13] == (count_word([0, 3, 0, 0]), 0)
+    assert row[-2] == (count_word([0, 0, 0, 0]), 0)
+    assert result.counts[20 * BEATS + 31] == (count_word([0, 1, 0, 0]), 0)
+    assert copy.counters[58][20] == 1
+    assert copy.counters[58][61] == 0
+    assert copy.counters[58][70] == 1
+    assert copy.counters[58][100] == 4
+    assert copy.resume == 58 * 16 + 8 and copy.batch == 1
+    assert (trailer_word(1, 2, 0, True, False, False, True, result.resume) >> 48) & 0x7FF == 936
+
+
+def test_next_frame_resumes_the_map():
+    copy, codes = map_copy([(58, 20), (58, 70), (20, 5)])
+    run_frame(copy, codes, settings=Settings(frames=2))
+    run_frame(copy, codes, settings=Settings(frames=1), used=60 * BEATS + 16, kind="gap")
+    result = run_frame(copy, codes, settings=Settings(frames=1))
+    assert result.dump and result.resumed and result.resume is None
+    assert len(result.counts) == 2 * (2048 - (58 * 16 + 8))
+    assert result.counts[1] == (count_word([0, 0, 1, 0]), 0)
+    assert result.counts[-1][1] == 1
+    assert copy.counters[20][5] == 2
+    assert copy.counters[58][20] == 2
+    assert copy.counters[58][70] == 1
+    assert copy.resume is None and copy.batch == 2
+
+
+def test_map_cut_before_any_write_back():
+    copy, codes = map_copy([(30, 30)])
+    run_frame(copy, codes, settings=Settings(frames=2))
+    result = run_frame(copy, codes, settings=Settings(frames=1), used=2 * BEATS, kind="early_tlast")
+    assert result.dump and result.counts == [] and result.resume == 0
+    result = run_frame(copy, flat_codes(), settings=Settings(frames=1))
+    assert result.resumed and len(result.counts) == 4096
+    assert result.counts[30 * BEATS + 5] == (count_word([0, 0, 1, 0]), 0)
+
+
+def test_resume_cut_before_its_position():
+    copy, codes = map_copy([(126, 90)])
+    run_frame(copy, codes, settings=Settings(frames=2))
+    first = run_frame(copy, codes, settings=Settings(frames=1), used=128 * BEATS + 13, kind="gap")
+    assert first.resume == 126 * 16 + 7
+    second = run_frame(copy, codes, settings=Settings(frames=1), used=30 * BEATS + 7, kind="gap")
+    assert second.dump and second.counts == [] and second.resume == first.resume
+    assert copy.counters[126][90] == 1
+    third = run_frame(copy, flat_codes(), settings=Settings(frames=1))
+    assert len(third.counts) == 2 * (16 - 7) + 2 * 16 and third.counts[-1][1] == 1
+    assert third.counts[2 * (11 - 7)] == (count_word([0, 0, 1, 0]), 0)
+    assert copy.batch == 3
+
+
+def test_error_on_the_last_beat_completes_the_map():
+    copy, codes = map_copy([(127, 5)])
+    copy.batch = 1
+    result = run_frame(copy, codes, settings=Settings(frames=1), used=FRAME_BEATS - 1, kind="missing_tlast")
+    assert len(result.counts) == 4096 and result.counts[-1][1] == 1
+    assert result.resume is None and copy.resume is None
 
 
 # Words and halo values
