@@ -174,7 +174,15 @@ reserved code. Both halo outputs hold the reserved code:
 
 - while the core is in reset, clearing its banks or not yet configured;
 - from E+8 after a frame error, where E is the error cycle's edge, until a
-  value of the next frame replaces each output.
+  value of the next frame replaces each output;
+- in every row of a frame that the core processes in learn mode, at the
+  update times of the table above. The reserved code therefore replaces the
+  previous value at row 0 of the learn frame and stays until row 0 of the next
+  normal frame replaces it.
+
+A frame processed in learn mode takes a received reserved code as residual 0
+without a candidate, still updates its edge pixels and does not flag the
+frame.
 
 Event stream
 ------------
@@ -214,7 +222,7 @@ After the events of a frame comes one trailer word, with `evt_tlast` set.
    * - 62
      - Frame error: the frame ended early
    * - 61
-     - Halo error: a window of the frame used the reserved code
+     - Halo error: a window of the frame used the reserved code (never set in learn mode)
    * - 60
      - The frame ran in learn mode
    * - 59

@@ -149,7 +149,8 @@ dump pass (see Count maps).
 
 C and R are the pixel's code and residual in this frame. A halo-error window
 (column 0 or 127, with the reserved code in any of its three halo values)
-keeps its offset and variance, and updates its count as in the table.
+keeps its offset and variance, and updates its count as in the table. In learn
+mode there are no halo-error windows (see Halo errors).
 
 Count maps
 ~~~~~~~~~~
@@ -238,6 +239,20 @@ Halo errors
 A window that uses the reserved code from a neighbour is still decided, with
 the halo column as a quiet column of residual 0. Its offset and variance are
 kept, the trailer's halo-error bit is set and STATUS.HALO_ERROR is set.
+
+A copy sends the reserved code whenever its edge residuals cannot be trusted:
+in reset, while it clears its banks, until its first commit has been applied,
+after a frame error, and in every row of a frame that it processes in learn
+mode. A learn frame's residuals rest on offsets that are still being learned,
+and a neighbour would otherwise take them for candidates. The learn setting
+travels with the frame, so all 130 rows of a learn frame go out as the
+reserved code and the rows of the next normal frame carry pixels again.
+
+A frame processed in learn mode takes a received reserved code as a quiet
+pixel of residual 0 without flagging it. Its edge pixels update their offset
+and variance as every learn window does, and neither the trailer's halo-error
+bit nor STATUS.HALO_ERROR is set. When neighbouring copies learn together,
+each receives the other's reserved code and both still learn their edges.
 
 Reset and start-up
 ~~~~~~~~~~~~~~~~~~

@@ -566,16 +566,16 @@ class Copy:
                 flags[row][column] = 1 if is_candidate(residual, tau, variances[column]) else 0
         return codes, residuals, flags
 
-    def halo_outputs(self, attempt, residuals, flags):
+    def halo_outputs(self, attempt, residuals, flags, learn=0):
         for row in range(FRAME_ROWS):
             first = row * BEATS
             last = first + BEATS - 1
             if first < attempt.used and (attempt.kind != "killed" or attempt.beat_cycle[first] + HALO_DELAY < attempt.end_cycle):
                 self.halo_w.add(attempt.beat_cycle[first] + HALO_DELAY,
-                                halo_encode(residuals[row][0], flags[row][0]))
+                                RESERVED_HALO if learn else halo_encode(residuals[row][0], flags[row][0]))
             if last < attempt.used and (attempt.kind != "killed" or attempt.beat_cycle[last] + HALO_DELAY < attempt.end_cycle):
                 self.halo_e.add(attempt.beat_cycle[last] + HALO_DELAY,
-                                halo_encode(residuals[row][COLUMNS - 1], flags[row][COLUMNS - 1]))
+                                RESERVED_HALO if learn else halo_encode(residuals[row][COLUMNS - 1], flags[row][COLUMNS - 1]))
         if attempt.error_cycle is not None:
             self.halo_w.add(attempt.error_cycle + HALO_DELAY, RESERVED_HALO)
             self.halo_e.add(attempt.error_cycle + HALO_DELAY, RESERVED_HALO)
@@ -686,6 +686,10 @@ class Copy:
                         coverage.add("tie_won" if event else "tie_lost")
                         if halo_tie:
                             coverage.add("halo_tie_won" if event else "halo_tie_lost")
+                # A learn frame takes a reserved halo value as a quiet zero and still updates
+                if window_halo_error and learn:
+                    window_halo_error = False
+                    coverage.add("halo_reserved_learn_windows")
                 if window_halo_error:
                     halo_error = True
                     coverage.add("halo_error_windows")
@@ -810,11 +814,14 @@ class ApbCommand:
     expect_err: int = None
     expect_data: int = None
     mask: int = None
+    copies: int = 0
 
+    # Bits [2:1] name the copy that takes a transfer in a two-copy run: 0 both, 1 west, 2 east
     def word(self):
         return ((self.at & 0xFFFFFFFF) << 120) | ((self.op & 0xF) << 116) | ((self.addr & 0xFFF) << 104) \
             | ((self.strb & 0xF) << 100) | ((self.wdata & 0xFFFFFFFF) << 68) \
-            | ((self.exp_data & 0xFFFFFFFF) << 36) | ((self.exp_mask & 0xFFFFFFFF) << 4) | (self.exp_err & 0xF)
+            | ((self.exp_data & 0xFFFFFFFF) << 36) | ((self.exp_mask & 0xFFFFFFFF) << 4) \
+            | ((self.copies & 0x3) << 1) | (self.exp_err & 0x1)
 
 
 SHADOW_ADDRESSES = (ADDR_CONTROL, ADDR_TAU, ADDR_SHIFT, ADDR_FRAMES)
@@ -966,7 +973,7 @@ class System:
                 continue
             settings = copy.working.copy()
             codes, residuals, flags = copy.correct(attempt, settings)
-            copy.halo_outputs(attempt, residuals, flags)
+            copy.halo_outputs(attempt, residuals, flags, settings.learn)
             prepared.append((index, attempt, settings, codes, residuals, flags))
         for index, attempt, settings, codes, residuals, flags in prepared:
             copy = self.copies[index]
@@ -985,16 +992,28 @@ class System:
             if last < attempt.used:
                 cycle = attempt.beat_cycle[last] + HALO_DELAY
                 if paired:
-                    west[row] = self.copies[index - 1].halo_e.value_at(cycle) if index > 0 else 0
+                    west[row] = self.neighbour_halo(index - 1, self.copies[index - 1].halo_e, cycle) if index > 0 else 0
                 else:
                     west[row] = stimulus.held(stimulus.halo_w, cycle)
             if first < attempt.used:
                 cycle = attempt.beat_cycle[first] + HALO_DELAY
                 if paired:
-                    east[row] = self.copies[index + 1].halo_w.value_at(cycle) if index + 1 < len(self.copies) else 0
+                    east[row] = self.neighbour_halo(index + 1, self.copies[index + 1].halo_w, cycle) \
+                        if index + 1 < len(self.copies) else 0
                 else:
                     east[row] = stimulus.held(stimulus.halo_e, cycle)
         return west, east
+
+    # A neighbour's reset in the middle of a frame is not yet in its halo waveform
+    def neighbour_halo(self, neighbour, wave, cycle):
+        value = wave.value_at(cycle)
+        changed = wave.starts[bisect.bisect_right(wave.starts, cycle) - 1]
+        for start, _ in self.resets[neighbour]:
+            if changed < start <= cycle:
+                if cycle < start + RESET_HALO_SETTLE:
+                    raise ModelError(f"halo input captured at cycle {cycle} meets the neighbour's reset at {start}")
+                value = RESERVED_HALO
+        return value
 
     # APB side
     def fifo_status(self, index):
@@ -1136,7 +1155,7 @@ class System:
         waiting = any(side.commit is not None and side.commit.state == "pending" for side in self.apb)
         self.advance(math.floor(complete_low) if is_commit and not waiting else complete_high)
         results = [self.transfer(index, command, start_low, complete_low, complete_high)
-                   for index in range(len(self.copies))]
+                   for index in self.selected(command)]
         first = results[0]
         for other in results[1:]:
             if other[2] != first[2]:
@@ -1161,6 +1180,13 @@ class System:
         if command.expect_err is not None and command.expect_err != error:
             raise ModelError(f"pslverr is {error}, the case expects {command.expect_err}")
         return (complete_low, complete_high)
+
+    def selected(self, command):
+        if command.copies == 0:
+            return list(range(len(self.copies)))
+        if len(self.copies) != 2 or command.copies > 2:
+            raise ModelError(f"APB command selects copy {command.copies} of {len(self.copies)}")
+        return [command.copies - 1]
 
     def transfer(self, index, command, start_low, complete_low, complete_high):
         side = self.apb[index]
@@ -1234,7 +1260,7 @@ class System:
         while time <= limit:
             self.advance(time + 2 * PCLK_RATIO)
             values = [self.read_value(index, command.addr, time, time + 2 * PCLK_RATIO)
-                      for index in range(len(self.copies))]
+                      for index in self.selected(command)]
             value, unknown, error = values[0]
             if error:
                 raise ModelError("poll of an address that ends with pslverr")
@@ -1256,9 +1282,9 @@ class System:
             time += PCLK_RATIO
         raise ModelError(f"poll of 0x{command.addr:03x} never sees 0x{wanted:x} under mask 0x{mask:x}")
 
-    # The bench reads the first copy, so only its bits are known once the poll ends
+    # The bench reads the first selected copy, so only its bits are known once the poll ends
     def settle_after_poll(self, command, after, first_possible, matched):
-        copy = self.copies[0]
+        copy = self.copies[self.selected(command)[0]]
         kind = register_kind(command.addr)
         if kind == ADDR_COMMIT:
             timelines = [(1, copy.pending)]

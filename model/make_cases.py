@@ -9,6 +9,7 @@ import random
 import sys
 import time
 import zlib
+from copy import deepcopy
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -16,8 +17,8 @@ from lambarene_model import (  # noqa: E402
     ADDR_COMMIT, ADDR_CONTROL, ADDR_FRAMES, ADDR_GAIN, ADDR_ID, ADDR_SHIFT, ADDR_STATUS, ADDR_TAU,
     BEATS, COLUMNS, FRAME_ROWS, OWN_ROWS, HALO_DELAY, ApbCommand, ModelError,
     OP_POLL, OP_READ, OP_RESET_ASSERT, OP_RESET_RELEASE, OP_WRITE, PCLK_RATIO,
-    RESERVED_HALO, STATUS_CONFIGURED, STATUS_CORE_READY, STATUS_COMMIT_PENDING, STATUS_EVENT_DROPPED,
-    STATUS_FRAME_ERROR, STATUS_HALO_ERROR, STATUS_STICKY, STATUS_TRAILER_LOST, Stimulus, System,
+    RESERVED_HALO, RESET_HALO_SETTLE, STATUS_CONFIGURED, STATUS_CORE_READY, STATUS_COMMIT_PENDING,
+    STATUS_EVENT_DROPPED, STATUS_FRAME_ERROR, STATUS_HALO_ERROR, STATUS_STICKY, STATUS_TRAILER_LOST, Stimulus, System,
     correct, halo_encode, is_candidate, parse_stream, pclk_edge_at_or_after, pclk_edge_at_or_before, saturate,
     update_offset,
     update_variance,
@@ -170,6 +171,7 @@ class CaseBuilder:
         self.reserved_ranges = []
         self.checks = []
         self.parts = []
+        self.every_cycle = []
 
     @property
     def cycle(self):
@@ -182,6 +184,17 @@ class CaseBuilder:
         for copy in range(self.copies):
             for _ in range(cycles):
                 self.emit(copy, rst_n=0)
+
+    # Pull one copy's rst_n low over cycles already built, while its beats go on
+    def reset_copy(self, copy, start, cycles):
+        if start + cycles > len(self.stimuli[copy]):
+            raise ModelError(f"{self.name}: reset of copy {copy} runs past the stimulus")
+        for cycle in range(start, start + cycles):
+            self.stimuli[copy].rst_n[cycle] = 0
+
+    # Check both halo outputs of a copy in every cycle of a range
+    def check_halo_every_cycle(self, copy, start, end):
+        self.every_cycle.append((copy, start, end))
 
     def idle(self, cycles):
         for copy in range(self.copies):
@@ -308,12 +321,13 @@ class CaseBuilder:
         self.apb_cursor = at + TRANSFER_CYCLES
         return command
 
-    def write(self, at, addr, data, strb=0xF, err=None, note=""):
-        return self.command(at, OP_WRITE, addr=addr, wdata=data, strb=strb, expect_err=err, note=note or "write")
+    def write(self, at, addr, data, strb=0xF, err=None, note="", copies=0):
+        return self.command(at, OP_WRITE, addr=addr, wdata=data, strb=strb, expect_err=err, note=note or "write",
+                            copies=copies)
 
-    def read(self, at, addr, mask=None, expect=None, err=None, note=""):
+    def read(self, at, addr, mask=None, expect=None, err=None, note="", copies=0):
         return self.command(at, OP_READ, addr=addr, mask=mask, expect_data=expect, expect_err=err,
-                            note=note or "read")
+                            note=note or "read", copies=copies)
 
     def poll(self, at, addr, mask, value, allow=400, note=""):
         command = self.command(at, OP_POLL, addr=addr, exp_mask=mask, exp_data=value, note=note or "poll")
@@ -331,14 +345,14 @@ class CaseBuilder:
         self.apb_cursor = command.at
         return command
 
-    def configure(self, at, tau=None, k=None, frames=None, learn=None, gains=None):
+    def configure(self, at, tau=None, k=None, frames=None, learn=None, gains=None, copies=0):
         self.apb_cursor = max(self.apb_cursor, at)
         if learn is not None:
-            self.write(self.apb_cursor, ADDR_CONTROL, learn, note="CONTROL")
+            self.write(self.apb_cursor, ADDR_CONTROL, learn, note="CONTROL", copies=copies)
         if tau is not None:
-            self.write(self.apb_cursor, ADDR_TAU, tau, note="TAU")
+            self.write(self.apb_cursor, ADDR_TAU, tau, note="TAU", copies=copies)
         if k is not None:
-            self.write(self.apb_cursor, ADDR_SHIFT, k, note="SHIFT")
+            self.write(self.apb_cursor, ADDR_SHIFT, k, note="SHIFT", copies=copies)
         if frames is not None:
             self.write(self.apb_cursor, ADDR_FRAMES, frames, note="FRAMES")
         if gains is not None:
@@ -347,8 +361,8 @@ class CaseBuilder:
                     self.write(self.apb_cursor, ADDR_GAIN + 4 * column, gain, note=f"GAIN[{column}]")
         return self.apb_cursor
 
-    def commit(self, at, err=0, note="commit"):
-        return self.write(at, ADDR_COMMIT, 1, err=err, note=note)
+    def commit(self, at, err=0, note="commit", copies=0):
+        return self.write(at, ADDR_COMMIT, 1, err=err, note=note, copies=copies)
 
     @staticmethod
     def commit_time_before(edge, lead=8):
@@ -487,6 +501,31 @@ def check_stimulus(builder, system):
               f"between rows; {halo}", flush=True)
 
 
+def halo_check_list(builder, system, copy):
+    cycles = len(builder.stimuli[0])
+    checks = {(cycle, side): value for cycle, side, value in system.halo_checks(copy, cycles)}
+    model = system.copies[copy]
+    for index, start, end in builder.every_cycle:
+        if index != copy:
+            continue
+        for cycle in range(start, min(end, cycles)):
+            for side, wave in ((0, model.halo_w), (1, model.halo_e)):
+                value = wave.value_at(cycle)
+                if checks.setdefault((cycle, side), value) != value:
+                    raise ModelError(f"{builder.name}: two halo values expected at cycle {cycle}")
+    return [(cycle, side, value) for (cycle, side), value in sorted(checks.items())]
+
+
+# The model's state after the frames built so far, with the commands written so far
+def model_state(builder, tail=400):
+    stimuli = deepcopy(builder.stimuli)
+    for stimulus in stimuli:
+        for _ in range(tail):
+            stimulus.append()
+    names = ["west", "east"] if builder.copies > 1 else None
+    return System(stimuli, deepcopy(builder.commands), names=names).run()
+
+
 def write_hex(path, words, digits):
     with open(path, "w") as handle:
         handle.write(HEADER + "\n")
@@ -508,7 +547,8 @@ def write_case(builder, system, other=None):
         model = system.copies[copy]
         words = [(tlast << 64) | word for word, tlast, _ in model.words]
         counts = [(tlast << 32) | word for word, tlast in model.counts]
-        checks = [(cycle << 16) | (side << 15) | value for cycle, side, value in system.halo_checks(copy, cycles)]
+        checks = [(cycle << 16) | (side << 15) | value
+                  for cycle, side, value in halo_check_list(builder, system, copy)]
         write_hex(os.path.join(folder, f"stim{suffix}.hex"),
                   (builder.stimuli[copy].word(cycle) for cycle in range(cycles)), 21)
         write_hex(os.path.join(folder, f"events{suffix}.hex"), words, 17)
@@ -862,31 +902,33 @@ def build_reset_apb():
     builder = CaseBuilder("reset_apb")
     builder.gap_rng = random.Random(6616)
     builder.start(tau=0x10, k=3, frames=1, learn=1)
-    west = random_halo(rng)
-    west[30] = RESERVED_HALO
-    preset = builder.frame(sensor.preset_codes(), west, random_halo(rng))
+    preset = builder.frame(sensor.preset_codes(), random_halo(rng), random_halo(rng))
     builder.configure(preset.edge + 60, tau=0x18, k=5, frames=1, learn=0, gains=gains_near_one(rng))
     builder.commit(builder.commit_time_before(preset.start + 4161, lead=100))
 
+    # A reserved code in a normal frame sets HALO_ERROR, which presetn then clears
     frames = []
-    for _ in range(2):
+    for index in range(3):
         codes = sensor.dark_codes()
         sensor.scatter_hits(codes, 300)
-        frames.append(builder.frame(codes, random_halo(rng), random_halo(rng)))
-    first = frames[0]
-    builder.read(first.start + 400, ADDR_STATUS, expect=STATUS_CORE_READY | STATUS_CONFIGURED | STATUS_HALO_ERROR,
+        west = random_halo(rng)
+        if index == 0:
+            west[30] = RESERVED_HALO
+        frames.append(builder.frame(codes, west, random_halo(rng)))
+    cut = frames[1]
+    builder.read(cut.start + 400, ADDR_STATUS, expect=STATUS_CORE_READY | STATUS_CONFIGURED | STATUS_HALO_ERROR,
                  note="HALO_ERROR before presetn")
 
     # presetn alone in the middle of a frame, then an access in the first pclk cycle after it
-    builder.presetn(first.start + 1500, 0)
-    release = builder.presetn(first.start + 1600, 1)
+    builder.presetn(cut.start + 1500, 0)
+    release = builder.presetn(cut.start + 1600, 1)
     builder.read(release.at, ADDR_TAU, expect=0x10, note="first access after presetn")
     builder.read(builder.apb_cursor + 60, ADDR_STATUS, expect=STATUS_CORE_READY | STATUS_CONFIGURED,
                  note="sticky cleared, core still configured")
     for addr, value in ((ADDR_CONTROL, 0), (ADDR_SHIFT, 4), (ADDR_FRAMES, 1), (ADDR_COMMIT, 0),
                         (ADDR_GAIN + 4 * 7, 0x80), (ADDR_GAIN + 4 * 127, 0x80)):
         builder.read(builder.apb_cursor, addr, expect=value, note="reset value after presetn")
-    builder.read(frames[1].end + 200, ADDR_STATUS, expect=STATUS_CORE_READY | STATUS_CONFIGURED, note="final STATUS")
+    builder.read(frames[2].end + 200, ADDR_STATUS, expect=STATUS_CORE_READY | STATUS_CONFIGURED, note="final STATUS")
     return builder
 
 
@@ -1588,8 +1630,136 @@ def build_pair():
     builder.read(first.end + 400, ADDR_STATUS, expect=STATUS_CORE_READY | STATUS_CONFIGURED | STATUS_FRAME_ERROR,
                  note="west copy flags its frame")
     builder.read(second.end + 200, ADDR_STATUS, expect=STATUS_CORE_READY | STATUS_CONFIGURED | STATUS_FRAME_ERROR,
-                 note="final STATUS")
+                 note="STATUS after the gap")
+    add_pair_learn_frames(builder, sensors)
     return builder
+
+
+# Edge pixels of every own row at one residual, against the offsets that the frame will find
+def set_edge_residuals(sensor, codes, offsets, residual):
+    for own_row in range(OWN_ROWS):
+        for column in (0, COLUMNS - 1):
+            sensor.set_residual(codes, own_row + 1, column, residual, offset_sixteenths=offsets[own_row][column])
+
+
+def learned_edge_offsets(offsets, codes, k):
+    learned = [list(row) for row in offsets]
+    for own_row in range(OWN_ROWS):
+        for column in (0, COLUMNS - 1):
+            learned[own_row][column] = update_offset(offsets[own_row][column], codes[own_row + 1][column], k)
+    return learned
+
+
+def edge_keep_out():
+    return [(row, column) for row in range(FRAME_ROWS) for column in (0, COLUMNS - 1)]
+
+
+# A copy that is reset, not yet configured or learning sends the reserved halo code, and a learning copy
+# that receives it still updates its edge pixels. Edge residuals of 40 in a learn frame at k = 3 move the
+# edge offsets by 5 codes and saturate their variances, so edge residuals of 29 in the next normal frame
+# at tau 255 are candidates exactly where an edge kept its old statistics.
+def add_pair_learn_frames(builder, sensors):
+    west, east = 0, 1
+    noisy = [sensor.dark_codes() for sensor in sensors]
+    sensors[west].scatter_hits(noisy[west], 150)
+    normal = builder.frame([noisy[west], sensors[east].dark_codes(noise=False)], expect=["complete", "killed"])
+
+    # Reset the east copy alone in own row 60, just after the west copy has taken its halo value
+    fall = normal.first_beat[61] + 10
+    builder.reset_copy(east, fall, 48)
+    builder.read(fall + 48, ADDR_STATUS, mask=STATUS_CORE_READY | STATUS_CONFIGURED | STATUS_COMMIT_PENDING, expect=0,
+                 note="east copy in the first cycle after its reset", copies=2)
+
+    # West copy learns while the east copy is not configured
+    builder.write(normal.end + 150, ADDR_STATUS, STATUS_STICKY, note="clear sticky bits")
+    builder.configure(builder.apb_cursor, learn=1, k=3, copies=1)
+    commit = builder.commit(builder.apb_cursor, note="west copy to learn mode", copies=1)
+    offsets = model_state(builder).copies[west].offsets
+    codes = [sensor.dark_codes() for sensor in sensors]
+    set_edge_residuals(sensors[west], codes[west], offsets, 40)
+    builder.idle_until(commit.at + 60)
+    west_learn = builder.frame(codes)
+
+    # East copy's first commit sets learn mode while the west copy runs a normal frame
+    offsets = learned_edge_offsets(offsets, codes[west], 3)
+    builder.configure(west_learn.edge + 60, tau=0xFF, k=4, learn=0, copies=1)
+    builder.commit(builder.apb_cursor, note="west copy to normal mode", copies=1)
+    builder.configure(builder.apb_cursor, tau=0x10, k=3, learn=1, copies=2)
+    commit = builder.commit(builder.apb_cursor, note="first commit of the east copy, learn mode", copies=2)
+    codes = [sensors[west].dark_codes(), sensors[east].preset_codes()]
+    sensors[west].scatter_hits(codes[west], 100, keep_out=edge_keep_out())
+    set_edge_residuals(sensors[west], codes[west], offsets, 29)
+    sensors[west].set_residual(codes[west], 41, COLUMNS - 1, 80, offset_sixteenths=offsets[40][COLUMNS - 1])
+    builder.idle_until(commit.at + 60)
+    east_learn = builder.frame(codes)
+    builder.read(west_learn.end + 150, ADDR_STATUS, mask=STATUS_HALO_ERROR, expect=0,
+                 note="no HALO_ERROR from a learn frame")
+
+    # East copy in normal mode: its halo outputs carry pixels again
+    builder.configure(builder.apb_cursor, tau=0xFF, k=4, learn=0, copies=2)
+    commit = builder.commit(builder.apb_cursor, note="east copy to normal mode", copies=2)
+    codes = [sensor.dark_codes() for sensor in sensors]
+    for sensor, frame_codes in zip(sensors, codes):
+        sensor.scatter_hits(frame_codes, 100)
+    builder.idle_until(commit.at + 60)
+    both_normal = builder.frame(codes)
+    builder.check_halo_every_cycle(east, fall + RESET_HALO_SETTLE, both_normal.last_beat[0] + HALO_DELAY + 2)
+    builder.read(east_learn.end + 150, ADDR_STATUS, mask=STATUS_HALO_ERROR, expect=STATUS_HALO_ERROR,
+                 note="HALO_ERROR beside a learning copy")
+    builder.write(builder.apb_cursor, ADDR_STATUS, STATUS_STICKY, note="clear sticky bits")
+
+    # Both copies learn, each receiving the other's reserved code
+    builder.configure(builder.apb_cursor, learn=1, k=3)
+    commit = builder.commit(builder.apb_cursor, note="both copies to learn mode")
+    state = model_state(builder)
+    offsets = [copy.offsets for copy in state.copies]
+    codes = [sensor.dark_codes() for sensor in sensors]
+    for sensor, frame_codes, copy_offsets in zip(sensors, codes, offsets):
+        set_edge_residuals(sensor, frame_codes, copy_offsets, 40)
+    builder.idle_until(commit.at + 60)
+    both_learn = builder.frame(codes)
+
+    # A normal frame shows the edge statistics that the learn frame left
+    offsets = [learned_edge_offsets(copy_offsets, frame_codes, 3) for copy_offsets, frame_codes in zip(offsets, codes)]
+    builder.configure(both_learn.edge + 60, learn=0, k=4)
+    commit = builder.commit(builder.apb_cursor, note="both copies to normal mode")
+    codes = [sensor.dark_codes() for sensor in sensors]
+    for sensor, frame_codes, copy_offsets in zip(sensors, codes, offsets):
+        sensor.scatter_hits(frame_codes, 100, keep_out=edge_keep_out())
+        set_edge_residuals(sensor, frame_codes, copy_offsets, 29)
+    builder.idle_until(commit.at + 60)
+    last = builder.frame(codes)
+    builder.read(both_learn.end + 150, ADDR_STATUS, mask=STATUS_HALO_ERROR, expect=0,
+                 note="west copy: no HALO_ERROR with both copies learning")
+    builder.read(builder.apb_cursor, ADDR_STATUS, mask=STATUS_HALO_ERROR, expect=0,
+                 note="east copy: no HALO_ERROR with both copies learning", copies=2)
+    builder.read(last.end + 200, ADDR_STATUS, expect=STATUS_CORE_READY | STATUS_CONFIGURED, note="final STATUS")
+    builder.read(builder.apb_cursor, ADDR_STATUS, expect=STATUS_CORE_READY | STATUS_CONFIGURED,
+                 note="final STATUS of the east copy", copies=2)
+
+    # Check the plan against the model
+    def result_of(copy, marks):
+        for attempt, result in copy.frames:
+            if attempt.start == marks.start:
+                return result
+        raise ModelError(f"pair: {copy.name} has no frame starting at cycle {marks.start}")
+
+    def check(system):
+        west_copy, east_copy = system.copies
+        if result_of(west_copy, west_learn).halo_error:
+            raise ModelError("pair: the west copy's learn frame is flagged with a halo error")
+        result = result_of(west_copy, east_learn)
+        if not result.halo_error or not any(event[:3] == (40, COLUMNS - 1, 80) for event in result.events):
+            raise ModelError("pair: the west copy's column 127 event beside the learning east copy is missing")
+        if any(result_of(copy, both_learn).halo_error for copy in system.copies):
+            raise ModelError("pair: a learn frame of both copies is flagged with a halo error")
+        for copy, marks in ((west_copy, east_learn), (west_copy, last), (east_copy, last)):
+            edge_events = [event for event in result_of(copy, marks).events
+                           if event[1] in (0, COLUMNS - 1) and event[:2] != (40, COLUMNS - 1)]
+            if edge_events:
+                raise ModelError(f"pair: {copy.name} has edge events {edge_events[:3]} after a learn frame")
+
+    builder.checks.append(check)
 
 
 RUNS = [

@@ -7,10 +7,10 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from lambarene_model import (  # noqa: E402
-    BEATS, COLUMNS, FRAME_BEATS, FRAME_ROWS, RESERVED_HALO, Attempt, BitTimeline, Copy, FifoWord, Settings,
-    Stimulus, correct, count_word, event_word, halo_decode, halo_encode, halo_is_reserved, is_candidate,
-    parse_stream, pclk_edge_at_or_after, pclk_edge_at_or_before, simulate_fifo, trailer_word, update_offset,
-    update_variance,
+    BEATS, COLUMNS, FRAME_BEATS, FRAME_ROWS, RESERVED_HALO, STATUS_HALO_ERROR, Attempt, BitTimeline, Copy,
+    FifoWord, Settings, Stimulus, correct, count_word, event_word, halo_decode, halo_encode, halo_is_reserved,
+    is_candidate, parse_stream, pclk_edge_at_or_after, pclk_edge_at_or_before, simulate_fifo, trailer_word,
+    update_offset, update_variance,
 )
 
 
@@ -185,6 +185,43 @@ def test_learn_updates_every_window():
     assert result.events == []
     assert copy.offsets[10][40] == 4800 + 100
     assert copy.counters[10][40] == 0
+
+
+def test_learn_takes_reserved_halo_without_error():
+    copy = settled_copy(variance=512)
+    codes = flat_codes()
+    for row in range(1, 129):
+        codes[row][0] = 302
+        codes[row][COLUMNS - 1] = 298
+    reserved = [RESERVED_HALO] * FRAME_ROWS
+    result = run_frame(copy, codes, settings=Settings(learn=1, k=3), west=reserved, east=reserved)
+    assert not result.halo_error
+    assert copy.coverage.counters["halo_reserved_learn_windows"] == 256
+    assert copy.offsets[60][0] == 4800 + 4
+    assert copy.offsets[60][COLUMNS - 1] == 4800 - 4
+    assert copy.variances[60][0] == update_variance(512, 2, 3)
+    assert copy.variances[60][COLUMNS - 1] == update_variance(512, -2, 3)
+    assert copy.words[-1][0] >> 61 & 1 == 0
+    assert copy.status[STATUS_HALO_ERROR].changes == []
+
+
+def test_learn_frame_sends_reserved_halo():
+    copy = settled_copy()
+    codes = flat_codes()
+    codes[5][0] = 340
+    codes[5][COLUMNS - 1] = 340
+    attempt = make_attempt(codes)
+    _, residuals, flags = copy.correct(attempt, Settings())
+    copy.halo_outputs(attempt, residuals, flags, learn=1)
+    assert set(copy.halo_w.values) == {RESERVED_HALO}
+    assert set(copy.halo_e.values) == {RESERVED_HALO}
+    assert len(copy.halo_w.values) == FRAME_ROWS
+    assert copy.halo_w.value_at(1000 + 5 * BEATS + 9) == RESERVED_HALO
+    normal = Copy("normal")
+    normal.offsets = copy.offsets
+    normal.halo_outputs(attempt, residuals, flags)
+    assert normal.halo_w.value_at(1000 + 5 * BEATS + 9) == halo_encode(40, 1)
+    assert normal.halo_e.value_at(1000 + 5 * BEATS + BEATS - 1 + 9) == halo_encode(40, 1)
 
 
 def test_counts_and_dump_pass():
