@@ -14,6 +14,8 @@ CLOCKS = ("clk", "pclk")
 INSERTION_MAX_PS = 350.0
 SKEW_MAX_PS = 80.0
 SRAM_LEAD_PS = (20.0, 40.0)
+# The SRAM lead is judged at the corner of the timing targets; the others are reported
+SRAM_LEAD_CORNER = "SS"
 
 NUMBER = r"-?\d+(?:\.\d+)?"
 FIGURES = rf"count=(?P<count>\d+) min=(?P<min>{NUMBER}) mean=(?P<mean>{NUMBER}) max=(?P<max>{NUMBER}) spread=(?P<spread>{NUMBER})"
@@ -104,7 +106,7 @@ def judge_corner(corner, records):
             low, high = float(fields["min"]), float(fields["max"])
             rows.append(f"{corner:4} SRAM {fields['name']:36} lead over {fields['count']:>4} registers "
                         f"{low:6.1f} {float(fields['mean']):6.1f} {high:6.1f}")
-            if low < SRAM_LEAD_PS[0] or high > SRAM_LEAD_PS[1]:
+            if corner == SRAM_LEAD_CORNER and (low < SRAM_LEAD_PS[0] or high > SRAM_LEAD_PS[1]):
                 misses.append(f"{corner} {fields['name']}: lead {low:.1f} to {high:.1f} ps, outside "
                               f"{SRAM_LEAD_PS[0]:.0f} to {SRAM_LEAD_PS[1]:.0f}")
         elif kind == "port":
@@ -146,6 +148,8 @@ def main():
     for name, names in arguments.corner:
         if not names.split():
             raise CheckError(f"corner {name} has no libraries")
+    if SRAM_LEAD_CORNER not in [name for name, _ in arguments.corner]:
+        raise CheckError(f"no {SRAM_LEAD_CORNER} corner to judge the SRAM leads at")
     if not arguments.stage:
         raise CheckError("no flow stages to count hold buffers in")
     os.makedirs(arguments.out, exist_ok=True)
@@ -169,7 +173,8 @@ def main():
     with open(report, "w") as handle:
         handle.write(f"Clock tree of {arguments.layout}\n")
         handle.write(f"Targets: insertion at most {INSERTION_MAX_PS:.0f} ps, skew at most {SKEW_MAX_PS:.0f} ps, "
-                     f"SRAM clock {SRAM_LEAD_PS[0]:.0f} to {SRAM_LEAD_PS[1]:.0f} ps ahead of its registers\n\n")
+                     f"SRAM clock {SRAM_LEAD_PS[0]:.0f} to {SRAM_LEAD_PS[1]:.0f} ps ahead of its registers at "
+                     f"{SRAM_LEAD_CORNER}\n\n")
         handle.write("\n".join(rows) + "\n")
         if misses:
             handle.write("\nMissed:\n" + "\n".join(misses) + "\n")

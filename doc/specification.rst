@@ -387,8 +387,11 @@ their test enable.
 
 The clock tree keeps insertion at or below 350 ps and skew at or below 80 ps
 over every sink, SRAM clock pins included. SRAM clock pins sit 20 to 40 ps
-ahead of the registers that drive them, because the SRAMs need 50 ps of hold
-and their inputs have over 500 ps of setup to spare. The port registers of each
+ahead of the registers that drive them at the SS corner, because the SRAMs
+need 50 ps of hold and their inputs have over 500 ps of setup to spare. The
+lead is made of buffer delay, which shrinks to about 0.57 of its SS value at
+FF, so no lead can stay inside the window at both corners, and hold at FF is
+left to the timing check. The port registers of each
 edge hang on one leaf buffer near that edge, close to the mean arrival.
 
 Scan is full and muxed. Chains 0 to 6 hold the `clk` flops and chain 7 the

@@ -186,10 +186,10 @@ proc tune_feed {state clock targets reach spacing} {
     estimate_parasitics -placement
     set error 0.0
     set measured {}
-    foreach scene $scenes {
+    dict for {scene target} $targets {
       set mean [mean_of [lmap pin $loads {clock_arrival $pin $scene}]]
       dict set measured $scene $mean
-      set error [expr {max($error, abs($mean - [dict get $targets $scene]))}]
+      set error [expr {max($error, abs($mean - $target))}]
     }
     if {![llength $best] || $error < [lindex $best 1]} {
       set best [list $pick $error $measured]
@@ -215,7 +215,7 @@ proc tune_feed {state clock targets reach spacing} {
   lassign $best pick error measured
   lassign $pick output arrival driver_x driver_y extra
   feed_from $name $output $driver_x $driver_y $input $x $y $spacing $extra
-  set report [lmap scene $scenes {
+  set report [lmap scene [dict keys $targets] {
     format "%s %.1f ps for %.1f" $scene [dict get $measured $scene] [dict get $targets $scene]
   }]
   puts "clock tree: $name on [$output getName] with $extra extra feeders, [join $report {, }]"
@@ -257,7 +257,9 @@ foreach {edge inputs outputs} {west halo_w_in halo_w_out east halo_e_in halo_e_o
 
 # Hang each SRAM clock pin on the register tree ahead of the registers that feed it
 # The SRAMs need 50 ps of hold and have setup to spare, so the pin leads its input registers by
-# CTS_SRAM_LEAD, inside the skew window.
+# CTS_SRAM_LEAD, inside the skew window. The lead is tuned at the slow corner, where the timing
+# targets stand, because a lead made of buffer delay shrinks to about 0.57 of it at the fast corner
+# and no single lead stays inside 20 to 40 ps at both.
 set lead $::env(CTS_SRAM_LEAD)
 set sram_hangs {}
 foreach entry $::sram_clock_pins {
@@ -269,10 +271,7 @@ foreach entry $::sram_clock_pins {
   set clock_pin [$inst findITerm clk]
   set sram [sta::db_to_sta_inst $inst]
   set drivers [sram_input_registers $sram]
-  set targets {}
-  foreach scene $scenes {
-    dict set targets $scene [expr {[mean_of [lmap pin $drivers {clock_arrival $pin $scene}]] - $lead}]
-  }
+  set targets [dict create slow [expr {[mean_of [lmap pin $drivers {clock_arrival $pin slow}]] - $lead}]]
   set name [string map {\\ "" [ _ ] "" . _} $inst_name]
   set state [hang_on_tree $name [list $clock_pin] clk $targets $::env(CTS_SRAM_REACH) $::env(CTS_FEEDER_SPACING)]
   dict set sram_hangs $name [list $state $drivers $targets]
@@ -289,7 +288,7 @@ set errors {}
 dict for {name entry} $sram_hangs {
   lassign $entry state drivers targets
   set clock_pin [lindex $state 3 0]
-  foreach scene $scenes {
+  foreach scene [dict keys $targets] {
     set routed_lead [expr {[mean_of [lmap pin $drivers {clock_arrival $pin $scene}]] - [clock_arrival $clock_pin $scene]}]
     dict set errors $name $scene [expr {$routed_lead - $lead}]
   }
@@ -298,7 +297,7 @@ estimate_parasitics -placement
 dict for {name entry} $sram_hangs {
   lassign $entry state drivers targets
   set corrected {}
-  foreach scene $scenes {
+  foreach scene [dict keys $targets] {
     dict set corrected $scene [expr {[dict get $targets $scene] + [dict get $errors $name $scene]}]
   }
   tune_feed $state clk $corrected $::env(CTS_SRAM_REACH) $::env(CTS_FEEDER_SPACING)
