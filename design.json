@@ -21,6 +21,9 @@
     "rtl/event_resolver.sv",
     "rtl/stat_update.sv",
     "rtl/update_buffer.sv",
+    "rtl/overlap_store.sv",
+    "rtl/overlap_lane.sv",
+    "rtl/overlap_update.sv",
     "rtl/lambarene_ecp.sv"
   ],
   "inc": [],
@@ -63,14 +66,14 @@
       "+test=backpressure",
       "+test=halo",
       "+test=array_end",
-      "+test=reset_core",
-      "+test=reset_apb",
+      "+test=resets",
       "+test=reset_commit",
       "+test=config",
       "+test=dump",
       "+test=saturation",
       "+test=frame_error",
-      "+test=dump_error"
+      "+test=dump_error",
+      "+test=overlap_rows"
     ]
   },
   "spec": "doc/specification.rst",

@@ -380,9 +380,9 @@ Requests that meet
    * - `rst_n` alone
      - The core returns to its reset state: FIFO emptied, streams idle, working
        settings at their reset values, frame number and batch count at 0, no
-       count map open. It
-       then clears every bank word (about 256 cycles), ignores the input until
-       the first commit has been applied, and drives the reserved halo code.
+       count map open. It then clears every bank word and the overlap
+       statistics (about 256 cycles), ignores the input until the first commit
+       has been applied, and drives the reserved halo code.
        The APB side cancels a pending commit once it sees CORE_READY fall, and
        ends each COMMIT write with `pslverr` until CORE_READY is high again.
        Shadow registers keep their values.

@@ -61,14 +61,17 @@ A frame is 130 rows of 32 beats. Frame rows 1 to 128 are the sector's own rows
 overlap rows. They belong to the sectors above and below, and are read so that
 the windows of own rows 0 and 127 are complete. Overlap rows are corrected and
 flagged like any row, and their edge pixels go out on the halo ports, but they
-never raise an event and never update statistics.
+never raise an event and have no counts. Their offsets and variances are kept
+apart from those of the own rows (see Overlap statistics).
 
 Correction
 ~~~~~~~~~~
 
-Every pixel (frame row j, column c) is corrected with the statistics of own row
-sat(j-1, 0, 127) and column c, as they stood when the frame started. Frame row
-0 therefore uses own row 0's statistics and frame row 129 uses own row 127's.
+A pixel of frame rows 1 to 128 (frame row j, column c) is corrected with the
+statistics of own row j-1 and column c. A pixel of frame row 0 is corrected
+with the top overlap statistics of column c, and one of frame row 129 with the
+bottom overlap statistics. Every pixel takes them as they stood when the frame
+started.
 
 ::
 
@@ -152,6 +155,24 @@ C and R are the pixel's code and residual in this frame. A halo-error window
 keeps its offset and variance, and updates its count as in the table. In learn
 mode there are no halo-error windows (see Halo errors).
 
+Overlap statistics
+~~~~~~~~~~~~~~~~~~
+
+The block keeps an offset and a variance for each of the 128 pixels of frame
+row 0 (the top overlap set) and of frame row 129 (the bottom overlap set). They
+are separate from the banks, have no counts and are cleared to 0 with the
+banks after `rst_n`.
+
+An overlap pixel in column c is decided together with the window of own row 0
+(top) or own row 127 (bottom) in column c, so it has the same completing beat
+and the same frame-error rule. Its partial window holds the two frame rows
+that the sector reads on that side (frame rows 0 and 1 at the top, 128 and 129
+at the bottom) and columns c-1 to c+1, halo columns included. Where the partial
+window holds no candidate, and in learn mode, its offset and variance are
+updated with the formulas above from its own code and residual. Outside
+learn mode, where a halo value of the partial window holds the reserved code,
+they are kept, as for an own edge pixel.
+
 Count maps
 ~~~~~~~~~~
 
@@ -223,15 +244,17 @@ interrupted frame has its error and dump bits set and gives P, and the
 interface guide states where the words of a resumed map leave. No status bit
 besides FRAME_ERROR marks an open map.
 
-A frame start soon after a frame error can meet the old frame's last
-write-backs of own row 0. They are written a word at a time, about 17 cycles
-after the word's last window is completed, and word 0 only after column 0. A
-frame that ends at an error writes word 0 back with its decided columns and
-column 0 as it was read. If the next frame starts within 48 cycles after an
-error in frame row 2 or 3, each word that its frame row 0 reads may come from
-before or after the old frame's write-back of that word: the outcome is free,
-word by word. Only frame row 0 can meet this, and only after a frame error.
-The model takes the words as written, and the bench does not cover this case.
+A frame start soon after a frame error can meet the old frame's last updates
+of the top overlap set, which its frame row 0 reads. They are written a word
+at a time, about 12 cycles after the word's last window is completed, and
+column 0 only after the rest of the row. If the next frame starts within 48
+cycles after an error in frame row 2 or 3, each word that its frame row 0
+reads may come from before or after the old frame's update of that word: the
+outcome is free, word by word. Only frame row 0 can meet this, and only after
+a frame error. The model takes the words as written, and the bench does not
+cover this case. The write-backs of own row 0 are complete before the next
+frame's row 1 reads them. A frame that ends at an error writes word 0 of its
+last own row back with its decided columns and column 0 as it was read.
 
 Halo errors
 ~~~~~~~~~~~
@@ -261,8 +284,8 @@ Each reset pin is asynchronous at the pin and passes through its own two-flop
 reset synchronizer. Every register is reset synchronously from there.
 
 After `rst_n` the core clears every statistics word (offset, variance and
-count to 0) in 256 cycles, sets CORE_READY, and ignores the input until the
-first commit has been applied. A frame start that arrives before then is
+count to 0) and the overlap statistics in 256 cycles, sets CORE_READY, and
+ignores the input until the first commit has been applied. A frame start that arrives before then is
 ignored with its whole frame: no trailer, no frame number. The first frame
 start after the commit takes the committed set and is frame 0.
 
@@ -306,6 +329,10 @@ Structure
      - Maximum test, cluster sum and quiet test.
    * - `stat_update` (4)
      - Offset, variance and count update, dump clearing.
+   * - `overlap_store`
+     - Registers of the top and bottom overlap sets, their correction and update reads and word writes.
+   * - `overlap_update`, `overlap_lane` (4)
+     - Offset and variance update of the overlap rows beside that of own rows 0 and 127.
    * - `halo_port`
      - Edge residual and flag out once per row, three-row stores of each neighbour's edge column in.
    * - `event_packer`
@@ -338,13 +365,35 @@ at most two accesses in any two beats: a correction read of its own row, or an
 update read and a write-back of the row before.
 
 The update read of a word is made in the same cycle as the correction read of
-the row after it, and its data is held until the window is decided. Own row
-127 is written back while frame row 129 arrives, and frame row 129 is corrected
-with own row 127's statistics: both reads ask for the same word of bank 7 in
-the same cycle, so one read serves both, before that word's write-back. Row
-129 itself is never written to the line buffer. Word 0 of a row is written back
-one cycle after word 15, once column 0 has been decided, so a bank never gets
-two writes in one cycle.
+the row after it, and its data is held until the window is decided. Frame
+rows 0 and 129 make no bank read. Row 129 itself is never written to the line
+buffer. Word 0 of a row is written back one cycle after word 15, once column 0
+has been decided, so a bank never gets two writes in one cycle.
+
+The overlap statistics are held in registers, 2 rows of 16 words of 192 bits,
+each word holding 8 pixels of offset and variance in the layout of the
+statistics word without its count. They are not kept in spare line-buffer
+words, because the free access slots of the line buffers depend on the parity
+of the row gaps, and the update would need a second read in rows where a
+macro has one free slot in two cycles. Each word loads through a clock gate of
+its own, and column 0 of word 0 through another, because it is decided after
+the rest of its row. The clearing sweep loads zeros into every word.
+
+An even beat of frame row 0 or 129 reads its word in the input stage, and the
+registered word joins the bank select in front of the correction register in
+place of a bank. The update read is made seven stages later, at the line-buffer
+read, and feeds four overlap lanes that run beside the own-row update lanes.
+The top set takes its code and residual from the window's top row, which the
+line buffer carries with its code for this, and the bottom set from the
+window's bottom row. The lanes write a word back when the own-row lanes finish
+the same columns, and column 0 once its late window is decided.
+
+The bottom set has one read multiplexer for both reads. Both come from even
+beats of frame row 129, whose beats are consecutive, and the correction read
+and the update read are seven beats apart, so they never fall in one cycle.
+The top set has two, because the next frame's row 0 can start while the update
+reads of a frame that ended at an error in frame row 2 are still in the
+pipeline.
 
 The window of column 0 waits for the west halo. The data that its window and
 write-back need (the word's 208 bits and columns 0 and 1 of the three rows) is

@@ -9,6 +9,8 @@ OWN_ROWS = 128
 COLUMNS = 128
 BEATS = 32
 FRAME_BEATS = FRAME_ROWS * BEATS
+OVERLAP_ROWS = (0, FRAME_ROWS - 1)
+OVERLAP_OWN_ROWS = {0: 0, OWN_ROWS - 1: FRAME_ROWS - 1}
 
 RESIDUAL_MIN = -4096
 RESIDUAL_MAX = 4095
@@ -533,6 +535,8 @@ class Copy:
         self.offsets = [[0] * COLUMNS for _ in range(OWN_ROWS)]
         self.variances = [[0] * COLUMNS for _ in range(OWN_ROWS)]
         self.counters = [[0] * COLUMNS for _ in range(OWN_ROWS)]
+        self.overlap_offsets = {row: [0] * COLUMNS for row in OVERLAP_ROWS}
+        self.overlap_variances = {row: [0] * COLUMNS for row in OVERLAP_ROWS}
         self.working = Settings()
         self.configured = False
         self.frame_number = 0
@@ -548,9 +552,12 @@ class Copy:
         tau = settings.tau
         for index in range(attempt.used):
             row, beat = divmod(index, BEATS)
-            stat_row = saturate(row - 1, 0, OWN_ROWS - 1)
-            offsets = self.offsets[stat_row]
-            variances = self.variances[stat_row]
+            if row in OVERLAP_ROWS:
+                offsets = self.overlap_offsets[row]
+                variances = self.overlap_variances[row]
+            else:
+                offsets = self.offsets[row - 1]
+                variances = self.variances[row - 1]
             word = attempt.data[index]
             for lane in range(4):
                 column = 4 * beat + lane
@@ -652,14 +659,19 @@ class Copy:
                 centre_flag = flags[centre_row][column]
                 cells = []
                 window_halo_error = False
+                reserved_rows = set()
                 for frame_row in window_rows:
                     for neighbour in (column - 1, column, column + 1):
                         if neighbour < 0:
                             residual, flag, reserved = west[frame_row]
                             window_halo_error |= reserved
+                            if reserved:
+                                reserved_rows.add(frame_row)
                         elif neighbour >= COLUMNS:
                             residual, flag, reserved = east[frame_row]
                             window_halo_error |= reserved
+                            if reserved:
+                                reserved_rows.add(frame_row)
                         else:
                             residual = residuals[frame_row][neighbour]
                             flag = flags[frame_row][neighbour]
@@ -695,6 +707,8 @@ class Copy:
                     coverage.add("halo_error_windows")
                 if learn:
                     quiet = True
+                if own_row in OVERLAP_OWN_ROWS:
+                    self.update_overlap(own_row, column, cells, reserved_rows, codes, residuals, settings)
                 offset = self.offsets[own_row][column]
                 variance = self.variances[own_row][column]
                 count = self.counters[own_row][column]
@@ -751,6 +765,28 @@ class Copy:
         error = attempt.kind not in ("complete",)
         resume = reached if dump and reached < MAP_WORDS else None
         return FrameResult(number, settings, dump, events, count_beats, error, halo_error, resumed, resume)
+
+    # The overlap pixel beside own row 0 or 127 is decided with that row's window, from the two frame rows
+    # that the sector reads
+    def update_overlap(self, own_row, column, cells, reserved_rows, codes, residuals, settings):
+        frame_row = OVERLAP_OWN_ROWS[own_row]
+        partial_rows = (frame_row, 1) if frame_row == 0 else (OWN_ROWS, frame_row)
+        quiet = settings.learn or not any(cell[3] for cell in cells if cell[0] in partial_rows)
+        halo_error = not settings.learn and any(row in reserved_rows for row in partial_rows)
+        if not quiet:
+            self.coverage.add("overlap_kept_candidate")
+            return
+        if halo_error:
+            self.coverage.add("overlap_kept_halo_error")
+            return
+        offsets = self.overlap_offsets[frame_row]
+        variances = self.overlap_variances[frame_row]
+        code = codes[frame_row][column]
+        if offsets[column] + ((16 * code - offsets[column]) >> settings.k) > OFFSET_MAX:
+            self.coverage.add("overlap_offset_saturated")
+        offsets[column] = update_offset(offsets[column], code, settings.k)
+        variances[column] = update_variance(variances[column], residuals[frame_row][column], settings.k)
+        self.coverage.add("overlap_updates")
 
     def finish_frame(self, attempt, result):
         settings = result.settings

@@ -831,14 +831,46 @@ def build_array_end():
             sensor.set_residual(codes, row, column, rng.randint(10, 28), gain=gains[column])
     sensor.scatter_hits(codes, 120, keep_out=[(busy_row, column) for column in peaks])
     builder.frame(codes)
+
+    # Gaps of 0, 1 and 2 idle cycles after frame rows 127 and 128, and between frames
+    def gaps(before, after):
+        values = [0] * (FRAME_ROWS - 1)
+        values[OWN_ROWS - 1] = before
+        values[OWN_ROWS] = after
+        return values
+
+    rng = random.Random(1515)
+    builder.configure(builder.frames[-1].edge + 60, frames=2)
+    builder.commit(builder.commit_time_before(builder.cycle + 1, lead=100))
+
+    # Events and quiet windows in own row 127, columns 120 to 127 and 0
+    plans = [((0, 1), 0, (120, 123, 126, 0)), ((1, 2), 1, (121, 124, 127)), ((2, 0), 2, (0, 122, 125))]
+    for (before, after), idle, events in plans:
+        builder.idle(idle)
+        codes = sensor.dark_codes()
+        west = random_halo(rng)
+        east = random_halo(rng)
+        for column in list(range(118, COLUMNS)) + [0, 1]:
+            if all(abs(column - event) > 1 and abs(column - event) != COLUMNS - 1 for event in events):
+                for row in (OWN_ROWS - 1, OWN_ROWS, OWN_ROWS + 1):
+                    codes[row][column] = sensor.dark_of(row, column) + 5
+        for column in events:
+            sensor.add_cluster(codes, OWN_ROWS, column, rng.randint(120, 260))
+        if 0 not in events:
+            quiet_halo(west, range(OWN_ROWS - 1, FRAME_ROWS), halo_encode(2, 0))
+        if 127 not in events:
+            quiet_halo(east, range(OWN_ROWS - 1, FRAME_ROWS), halo_encode(-2, 0))
+        keep = [(row, column) for row in range(OWN_ROWS - 3, FRAME_ROWS) for column in list(range(116, COLUMNS)) + [0, 1, 2]]
+        sensor.scatter_hits(codes, 200, keep_out=keep)
+        builder.frame(codes, west, east, gaps=gaps(before, after))
     builder.read(builder.cycle + 200, ADDR_STATUS, expect=STATUS_CORE_READY | STATUS_CONFIGURED, note="final STATUS")
     return builder
 
 
-def build_reset_core():
+def build_resets():
     rng = random.Random(5505)
     sensor = Sensor(rng)
-    builder = CaseBuilder("reset_core")
+    builder = CaseBuilder("resets")
     builder.reset(16)
     builder.commit(40, err=1, note="COMMIT before CORE_READY")
     builder.poll(builder.apb_cursor, ADDR_STATUS, STATUS_CORE_READY, STATUS_CORE_READY, note="CORE_READY")
@@ -892,19 +924,13 @@ def build_reset_core():
     builder.read(final.end + 150, ADDR_STATUS, mask=STATUS_HALO_ERROR, expect=0, note="no HALO_ERROR")
     builder.write(builder.apb_cursor, ADDR_STATUS, STATUS_STICKY, note="clear sticky bits")
     builder.read(builder.apb_cursor + 20, ADDR_STATUS, expect=STATUS_CORE_READY | STATUS_CONFIGURED,
-                 note="final STATUS")
-    return builder
+                 note="STATUS after rst_n")
 
-
-def build_reset_apb():
+    # presetn alone, after a new set and with random row gaps
     rng = random.Random(6606)
-    sensor = Sensor(rng)
-    builder = CaseBuilder("reset_apb")
     builder.gap_rng = random.Random(6616)
-    builder.start(tau=0x10, k=3, frames=1, learn=1)
-    preset = builder.frame(sensor.preset_codes(), random_halo(rng), random_halo(rng))
-    builder.configure(preset.edge + 60, tau=0x18, k=5, frames=1, learn=0, gains=gains_near_one(rng))
-    builder.commit(builder.commit_time_before(preset.start + 4161, lead=100))
+    builder.configure(builder.apb_cursor + 40, tau=0x18, k=5, frames=1, learn=0)
+    builder.commit(builder.commit_time_before(builder.cycle + 1, lead=100))
 
     # A reserved code in a normal frame sets HALO_ERROR, which presetn then clears
     frames = []
@@ -1590,6 +1616,115 @@ def check_count_conservation(system):
           flush=True)
 
 
+# Overlap rows with dark levels of their own, as the sectors above and below have them
+class OverlapSensor(Sensor):
+    def __init__(self, rng, spread=40):
+        super().__init__(rng)
+        self.overlap = {}
+        for frame_row in (0, FRAME_ROWS - 1):
+            self.overlap[frame_row] = [saturate(super(OverlapSensor, self).dark_of(frame_row, column)
+                                                + rng.choice((-1, 1)) * rng.randint(spread // 3, spread),
+                                                60, 500) for column in range(COLUMNS)]
+
+    def dark_of(self, frame_row, column):
+        if frame_row in self.overlap:
+            return self.overlap[frame_row][column]
+        return super().dark_of(frame_row, column)
+
+
+def build_overlap_rows():
+    rng = random.Random(1414)
+    sensor = OverlapSensor(rng)
+    builder = CaseBuilder("overlap_rows")
+    gains = gains_near_one(rng)
+
+    # Own row 127 at columns 10 to 12 sits at 100 codes and the overlap pixel below column 11 at 140,
+    # and the same at the top with own row 0, columns 20 to 22
+    for column in (10, 11, 12):
+        sensor.dark[OWN_ROWS - 1][column] = 100
+        sensor.dark[0][column + 10] = 100
+        gains[column] = 128
+        gains[column + 10] = 128
+    sensor.overlap[FRAME_ROWS - 1][11] = 140
+    sensor.overlap[0][21] = 140
+    gains[44] = 128
+    builder.start(tau=0x10, k=3, frames=255, learn=1)
+
+    # The top overlap pixel of column 34 stays at 4095 codes, so that its offset saturates in the third learn frame
+    codes = sensor.preset_codes()
+    codes[0][34] = 4095
+    preset = builder.frame(codes, random_halo(rng), random_halo(rng))
+    builder.configure(preset.edge + 60, tau=0x10, k=4, learn=0, gains=gains)
+    builder.commit(builder.commit_time_before(preset.start + 4161, lead=100))
+
+    # Electrons beside the overlap rows, whose cluster sums show the overlap residuals
+    def edge_codes(shift=0):
+        codes = sensor.dark_codes()
+        for column in range(COLUMNS):
+            codes[0][column] += shift
+            codes[FRAME_ROWS - 1][column] += shift
+        codes[0][34] = 4095
+        keep = [(1, 21), (OWN_ROWS, 11)]
+        for column in range(3, COLUMNS, 9):
+            if abs(column - 11) > 3 and abs(column - 21) > 3:
+                sensor.add_cluster(codes, 1, column, rng.randint(120, 260))
+                sensor.add_cluster(codes, OWN_ROWS, column + 4, rng.randint(120, 260))
+                keep += [(1, column), (OWN_ROWS, column + 4)]
+        sensor.add_cluster(codes, 0, 70, 220)
+        sensor.add_cluster(codes, FRAME_ROWS - 1, 90, 220)
+        sensor.scatter_hits(codes, 150, rows=(3, OWN_ROWS - 2), keep_out=keep)
+
+        # Keep the top overlap pixel of column 44 and its neighbours at their offsets, which brings its
+        # variance to 959 and then 839
+        for row in range(3):
+            for column in (43, 44, 45):
+                codes[row][column] = sensor.dark_of(row, column)
+        return codes
+
+    # A residual of 30 at own row 127, column 11, and at own row 0, column 21, is the maximum of its window
+    codes = edge_codes()
+    sensor.set_residual(codes, OWN_ROWS, 11, 30)
+    sensor.set_residual(codes, 1, 21, 30)
+    first = builder.frame(codes, random_halo(rng), random_halo(rng))
+
+    # Learn at k = 3 with the overlap rows 40 codes up, in a frame that ends at beat 13 of frame row 129
+    builder.configure(first.edge + 60, k=3, learn=1)
+    builder.commit(builder.commit_time_before(builder.cycle + 1, lead=100))
+    second = builder.frame(edge_codes(40), random_halo(rng), random_halo(rng),
+                           fault={"kind": "gap", "row": FRAME_ROWS - 1, "beat": 13})
+
+    # The same at the top, in a frame that ends at beat 9 of frame row 2
+    builder.idle(60)
+    third = builder.frame(edge_codes(40), random_halo(rng), random_halo(rng),
+                          fault={"kind": "gap", "row": 2, "beat": 9})
+    builder.idle(60)
+
+    # The offsets that moved show in the cluster sums and halo values of the last frame. At tau 1.5 a
+    # residual of 9 is a candidate with a variance of 839 and not with 967, one bit higher.
+    builder.configure(third.edge + 10, tau=0x18, k=4, learn=0)
+    builder.commit(builder.commit_time_before(builder.cycle + 1, lead=20))
+    codes = edge_codes(40)
+    sensor.set_residual(codes, OWN_ROWS, 11, 30)
+    sensor.set_residual(codes, 1, 21, 30)
+    codes[0][44] = sensor.dark_of(0, 44) + 9
+    sensor.set_residual(codes, 1, 44, 60)
+    last = builder.frame(codes, random_halo(rng), random_halo(rng))
+    builder.read(builder.cycle + 200, ADDR_STATUS, expect=STATUS_CORE_READY | STATUS_CONFIGURED | STATUS_FRAME_ERROR,
+                 note="final STATUS")
+
+    # Check the plan against the model: the residuals of 30 win in the first frame, and the top overlap
+    # pixel of column 44 adds its 9 to the cluster sum in the last
+    def check(system):
+        events = {attempt.start: [(row, column, residual, cluster) for row, column, residual, cluster in result.events]
+                  for attempt, result in system.copies[0].frames}
+        for start, event in ((first.start, (OWN_ROWS - 1, 11, 30, 30)), (first.start, (0, 21, 30, 30)),
+                             (last.start, (0, 44, 60, 69))):
+            if event not in events.get(start, []):
+                raise ModelError(f"{builder.name}: the frame at {start} has no event {event}")
+    builder.checks.append(check)
+    return builder
+
+
 def build_pair():
     rng = random.Random(1212)
     sensors = [Sensor(rng), Sensor(rng)]
@@ -1767,14 +1902,14 @@ RUNS = [
     ("backpressure", build_backpressure),
     ("halo", build_halo),
     ("array_end", build_array_end),
-    ("reset_core", build_reset_core),
-    ("reset_apb", build_reset_apb),
+    ("resets", build_resets),
     ("reset_commit", build_reset_commit),
     ("config", build_config),
     ("dump", build_dump),
     ("saturation", build_saturation),
     ("frame_error", build_frame_error),
     ("dump_error", build_dump_error),
+    ("overlap_rows", build_overlap_rows),
     ("pair", build_pair),
 ]
 

@@ -42,6 +42,9 @@ def settled_copy(dark=300, variance=1023):
     for row in range(128):
         copy.offsets[row] = [16 * dark] * COLUMNS
         copy.variances[row] = [variance] * COLUMNS
+    for row in (0, FRAME_ROWS - 1):
+        copy.overlap_offsets[row] = [16 * dark] * COLUMNS
+        copy.overlap_variances[row] = [variance] * COLUMNS
     return copy
 
 
@@ -344,6 +347,61 @@ def test_error_on_the_last_beat_completes_the_map():
     result = run_frame(copy, codes, settings=Settings(frames=1), used=FRAME_BEATS - 1, kind="missing_tlast")
     assert len(result.counts) == 4096 and result.counts[-1][1] == 1
     assert result.resume is None and copy.resume is None
+
+
+# Overlap rows
+
+def test_overlap_rows_use_their_own_statistics():
+    copy = settled_copy()
+    for column in (10, 11, 12):
+        copy.offsets[127][column] = 16 * 100
+        copy.variances[127][column] = 64
+    copy.overlap_offsets[129][11] = 16 * 140
+    codes = flat_codes()
+    for column in (10, 11, 12):
+        codes[128][column] = 100
+    codes[128][11] = 130
+    codes[129][11] = 140
+    result = run_frame(copy, codes, settings=Settings(tau=0x90))
+    assert [(row, column, residual, cluster) for row, column, residual, cluster in result.events] == [(127, 11, 30, 30)]
+    assert copy.offsets[127][10] == 16 * 100 and copy.overlap_offsets[129][11] == 16 * 140
+
+
+def test_overlap_pixel_reads_two_rows():
+    copy = settled_copy()
+    codes = flat_codes(301)
+    codes[127][50] = 400
+    codes[129][80] = 400
+    run_frame(copy, codes)
+    assert copy.offsets[127][50] == 4800
+    assert [copy.overlap_offsets[129][column] for column in (49, 50, 51)] == [4801] * 3
+    assert [copy.overlap_offsets[129][column] for column in (79, 80, 81)] == [4800] * 3
+    assert copy.overlap_offsets[0][50] == 4801
+    assert copy.overlap_variances[129][80] == 1023
+
+
+def test_overlap_rows_follow_the_frame_error_rule():
+    copy = settled_copy()
+    run_frame(copy, flat_codes(316), settings=Settings(learn=1), used=129 * BEATS + 13, kind="gap")
+    assert copy.overlap_offsets[129][50] == 4816
+    assert [copy.overlap_offsets[129][column] for column in (0, 51, 127)] == [4800] * 3
+    assert copy.overlap_offsets[0][0] == 4816
+    copy = settled_copy()
+    run_frame(copy, flat_codes(316), settings=Settings(learn=1), used=2 * BEATS + 9, kind="gap")
+    assert copy.overlap_offsets[0][34] == 4816
+    assert [copy.overlap_offsets[0][column] for column in (0, 35, 127)] == [4800] * 3
+
+
+def test_overlap_halo_error_from_its_own_rows():
+    copy = settled_copy()
+    west = [0] * FRAME_ROWS
+    west[127] = RESERVED_HALO
+    east = [0] * FRAME_ROWS
+    east[129] = RESERVED_HALO
+    result = run_frame(copy, flat_codes(301), settings=Settings(tau=0xFF), west=west, east=east)
+    assert result.halo_error
+    assert copy.offsets[127][0] == 4800 and copy.overlap_offsets[129][0] == 4801
+    assert copy.offsets[127][127] == 4800 and copy.overlap_offsets[129][127] == 4800
 
 
 # Words and halo values
