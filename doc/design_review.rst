@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work, against the requirements alone,
 and its changes were reviewed again in the same way once the RTL had made them
-(R11 to R13). Each finding below shows a case that fails under the first plan, and
+(R11 to R13). A second reading of the plan against the requirements gave R14
+to R18, and the clock report of run 008 gave R19. Each finding below shows a case that fails under the first plan, and
 the fix that the specification now carries. The last column names the bench
 run or flow run that shows the fix working. Where a run has not met the fix yet, the row says so.
 
@@ -55,7 +56,7 @@ run or flow run that shows the fix working. Where a run has not met the fix yet,
        overflows and nothing is learned.
      - The core ignores the input after the clearing sweep until the first
        commit has been applied.
-     - Bench run `reset_core` (`rst_n` alone in mid-frame, a beat and a
+     - Bench run `resets` (`rst_n` alone in mid-frame, a beat and a
        COMMIT write in the first cycle after it, then a commit).
    * - R5
      - low
@@ -151,3 +152,83 @@ run or flow run that shows the fix working. Where a run has not met the fix yet,
        48 cycles after an error in frame row 2 or 3, and that a frame ending
        at an error writes word 0 back with column 0 as it was read.
      - Not covered by the bench (listed as open in the README).
+   * - R14
+     - high
+     - Frame rows 0 and 129 were corrected with the statistics of own rows 0
+       and 127. Own row 127, columns 10 to 12, has offset 100 and variance 4,
+       and the pixel below column 11 in the next sector has offset 140. With
+       gain 1 and tau 9 that pixel reads residual 40 in every dark frame, a
+       candidate, so the three pixels above it never update, and a residual
+       of 30 beside it is never an event. A model written from the plan gave
+       the same answer.
+     - The block keeps an offset and a variance of their own for every pixel
+       of both overlap rows, in registers, and updates them from the two frame
+       rows of each overlap pixel's window that the sector reads. The line
+       buffers' spare words were not used, because their free access slots
+       depend on the parity of the row gaps.
+     - Bench run `overlap_rows`, which fails on the RTL without the fix (the
+       residuals of 30 at own row 127, column 11, and own row 0, column 21,
+       are lost).
+   * - R15
+     - medium
+     - The plan took frame row 129's statistics from a copy of own row 127's
+       in spare line-buffer words. With no idle cycle before row 129, word 15
+       of the copy is read before it is written, and with one idle cycle the
+       copy's reads meet window reads. The RTL had no such copy (one bank 7
+       read served both), and the case passed on it.
+     - No copy. Frame row 129 now reads the bottom overlap set, whose one
+       read multiplexer never sees its correction and update reads in the
+       same cycle.
+     - Bench run `array_end`, which adds 0, 1 and 2 idle cycles after frame
+       rows 127 and 128 and between frames, with events and quiet windows at
+       own row 127, columns 120 to 127 and 0.
+   * - R16
+     - high
+     - A copy that is reset alone and then committed in learn mode has
+       offsets of 0, so a dark code of 100 goes out on its halo as residual
+       100 with the candidate flag. Its west neighbour, in normal mode, loses
+       a column-127 event of residual 80 to it, with no flag. Reset, clearing
+       and the wait for the first commit already sent the reserved code, but
+       learn mode did not. A learning copy that received the reserved code also
+       flagged its frame and kept its edge statistics, so an array that learns
+       together never learned its edge columns.
+     - Every row of a learn frame goes out as the reserved code. In learn mode
+       a received reserved code is a quiet zero column, the edge pixels update
+       and no halo error is set.
+     - Two-copy bench run `pair` (one copy reset alone in mid-traffic, its
+       first commit in learn mode beside a normal copy, both copies learning).
+   * - R17
+     - medium
+     - A dump pass sent a word's counts at its correction read and cleared
+       them at the write-back a row later. A gap in frame row 60 left row
+       58's words 8 to 15 sent and not cleared, so the next map sent them
+       again (9 pixels counted twice in the bench), and rows 61 to 128 were
+       neither sent nor cleared.
+     - A word's counts leave from the update read at its write-back, so a
+       count leaves exactly when it is cleared. An interrupted map resumes in
+       the next processed frame at the position that the trailer gives, and
+       `cnt_tlast` ends the whole map. Halo-error windows still clear their
+       counts.
+     - Bench run `dump_error`, which checks for every pixel that the counts
+       sent add up to its events.
+   * - R18
+     - medium
+     - `presetn` while a commit is pending cleared the request and the shadow
+       registers on one `pclk` edge. The core still saw the request for a few
+       `clk` cycles, and a frame start 7 to 10 `clk` cycles after the reset
+       loaded reset values (N = 1, tau 1.0, gains 1.0) without a flag.
+     - The shadow registers reset two `pclk` cycles after the request clears,
+       and `pready` stays low until then. The commit is taken whole or
+       cancelled.
+     - Bench run `reset_commit`, a frame start in every `clk` cycle of the
+       interval, accepting only the whole old or the whole pending set.
+   * - R19
+     - low
+     - The plan puts each SRAM clock pin 20 to 40 ps ahead of its input
+       registers without naming a corner. The lead is buffer delay, which at
+       FF is 0.57 of its SS value, so a lead inside the window at SS leaves it
+       at FF, and no lead stays inside at both. Run 008's tree, aimed at both
+       corners, left 19 SRAM and corner pairs outside.
+     - The window holds at SS, the corner of the timing targets. Hold at FF
+       is judged by the sign-off timing check.
+     - Project check `clock-report` on the routed layout.
