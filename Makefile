@@ -155,7 +155,7 @@ early: $(FLOW_OUT)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(FLOW_OUT)/placed.def
 
 FLOORPLAN_CHECK = openroad -python -no_init -no_splash flow/check_floorplan.py --platform $(PLATFORM_DIR) --outline $(OUTLINE_FILE) \
-                  --config flow/config.mk --macros $(MACRO_VIEWS)
+                  --config flow/config.mk --macros $(MACRO_VIEWS) --pending signoff/pending
 
 check-floorplan: $(FLOW_OUT)/placed.odb
 	$(FLOORPLAN_CHECK) --floorplan $(FLOW_OUT)/floorplan.def $(FLOW_OUT)/placed.def

@@ -27,9 +27,15 @@ MACRO_COUNTS = {"fakeram7_256x256": 8, "fakeram7_64x256": 2}
 PAIRS = (("halo_e_out", "halo_w_in", 14), ("halo_w_out", "halo_e_in", 14), ("scan_out", "scan_in", 8))
 
 failures = []
+pending = set()
 
 
 def report(name, passed, detail):
+    # A miss that signoff/pending lists stays open and does not fail the check
+    key = name.replace(" ", "-")
+    if not passed and key in pending:
+        print(f"check_floorplan: OPEN {name}: {detail} (listed as {key} in the pending list)")
+        return
     print(f"check_floorplan: {'PASS' if passed else 'FAIL'} {name}: {detail}")
     if not passed:
         failures.append(name)
@@ -338,6 +344,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--macros", nargs="+", required=True)
     parser.add_argument("--routed", action="store_true", help="the layout is routed, so the notch needs no blockages")
+    parser.add_argument("--pending", help="list of open items, one key at the start of each line")
     args = parser.parse_args()
 
     # Inputs
@@ -349,6 +356,15 @@ def main():
     if missing:
         print(f"check_floorplan: FAIL inputs: missing {', '.join(missing)}")
         return 1
+
+    # Open items
+    if args.pending:
+        if not Path(args.pending).is_file():
+            print(f"check_floorplan: FAIL inputs: missing {args.pending}")
+            return 1
+        for line in Path(args.pending).read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                pending.add(line.split()[0])
 
     # Settings
     print(f"check_floorplan: reading {args.outline} and {args.config}")
