@@ -4,10 +4,11 @@
 source $::env(CONSTRAINTS_DIR)/func.sdc
 
 # Scan enable
-# Release scan_en and time it on the core clock like a halo input, so that placement and repair build
-# its buffer tree and repair hold on the shift paths, which the functional case analysis hides.
+# Release scan_en and time it on the core clock, so that placement and repair build its buffer tree
+# and repair hold on the shift paths, which the functional case analysis hides. The tree gets the
+# whole core period, because scan_en only changes in shift, where sign-off gives it half of 10 ns.
 unset_case_analysis [get_ports scan_en]
-set_input_delay {*}$core_clock -max 500 [get_ports scan_en]
+set_input_delay {*}$core_clock -max 0 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 set_input_delay {*}$apb_clock -max 500 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb_clock -min 0 -add_delay [get_ports scan_en]
