@@ -13,7 +13,8 @@ set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 set_input_delay {*}$apb_clock -max 500 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb_clock -min 0 -add_delay [get_ports scan_en]
 
-# Time scan_en into the APB registers on their own clock only
+# Time scan_en into the registers of each clock on that clock only
 # It changes only in shift, where both clocks run at 100 MHz, so the one-period bound of the functional
 # crossings does not apply; hold from either clock stays checked.
 set_false_path -setup -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+set_false_path -setup -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
