@@ -386,8 +386,11 @@ handoff: views
 PROJECT_CHECKS := equivalence-final check-floorplan-final reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad \
                   clock-report clock-report-bad liberty-boundary liberty-boundary-bad pair-timing pair-timing-bad
 
+# SIGNOFF_FLAGS=--record adds the run to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff: $(FLOW_OUT)/final.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES); verdict=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS); verdict=$$?; \
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) NUM_CORES=$(NUM_CORES); checks=$$?; \
 	echo "signoff: command exit $$verdict, project checks exit $$checks"; \
 	test $$verdict -eq 0 && test $$checks -eq 0

@@ -540,6 +540,12 @@ L. The outline, frozen with the RTL, is:
    * - Area inside the L
      - 61,076 um2
 
+The overlap statistics (design review R14) came after the outline froze, and
+the outline was kept, because the chip's array is planned on it. The
+netlist with scan flops now has 10,958 um2 of standard cells, so the
+floorplan starts at (10,958 + 25,456) / 61,076 = 59.6% of the L instead of
+53%. This miss is listed as open.
+
 The sizes sit on the placement grid (0.054 um in x, one 0.270 um row in y).
 Two bank rows of 84 um leave a band of 65 um between them for the datapath
 and the line buffers. Four banks of 33.25 um with two channels of 16.4 um fit
