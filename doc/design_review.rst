@@ -84,12 +84,12 @@ run or flow run that shows the fix working. Where a run has not met the fix yet,
      - The plan gave the block the whole 2.5% static drop below the chip's
        via stacks. The drops add, and a grid topped at M6, fed every 50 um,
        drops 3 to 4% by itself.
-     - The block's share is 1.25%. The chip's M8 straps lie over block M6
-       straps at most 25 um apart, with via stacks at most 25 um apart along
-       them.
-     - Sign-off `ir` with sources only at the via stacks (run 006: 2.68% on
-       VDD and 2.79% on VSS with feeds on every second M6 strap pair, not yet
-       met; open in `signoff/pending`).
+     - The block's share is 1.25%. The chip lays an M8 strap over every
+       block M6 strap (VDD and VSS alternating every 5.4 um) with via stacks
+       at most 8 um apart, and the block adds M3 straps between its M5 pairs.
+     - Sign-off `ir` with sources only at the via stacks (run 006: 2.68% and
+       2.79% with feeds on every second M6 strap pair; run 010: 0.78% and
+       0.73% on the grid now built).
    * - R8
      - high
      - Halo and scan ports with a single 0.5 ns delay let each copy assume

@@ -77,15 +77,36 @@ signal wires there. The pixel input pins lie on the notch's two inner edges.
 Power
 -----
 
-The block's supply pins are its M6 straps, VDD and VSS. Lay the chip's M8
-straps over block M6 straps of the same net at most 25 um apart, and land
-them on the block through via stacks at most 25 um apart along each strap.
-The stacks' M7 landings are the only M7 shapes that the chip may place over
-the block. Signals of the chip may use M7 over the block otherwise.
+The block's supply pins are its M6 straps, 0.416 um wide. VDD and VSS
+straps alternate every 5.4 um over the whole height of the block, so each net
+has a strap every 10.8 um. Each strap runs the full width of the part above
+the notch, or of the east leg beside it. The chip feeds the block only from
+above, through via stacks onto these straps, and the block's drop is signed
+off with its current entering at those stacks alone. The chip must provide:
 
-The static drop limit of 2.5% of the supply per rail is shared. The block is
-signed off at 1.25%, from the via stacks down. The chip's grid, from its bumps
-to the via stacks, must keep within the other 1.25%.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Requirement
+   * - M8 straps
+     - One over every block M6 strap, on the same net: VSS centred at
+       y = 0.513 + 10.8k um and VDD at y = 5.913 + 10.8k um from the block's
+       origin, for k = 0 to 21
+   * - Via stacks, M6 to M8
+     - Along every M6 strap, at most 8 um apart and at most 4 um from each
+       end of the strap
+   * - M7 over the block
+     - The stacks' landings only. Signals of the chip may use M7 elsewhere
+       over the block
+   * - Drop from the bumps to the stacks
+     - At most 1.25% of the supply on each rail
+
+The static drop limit of 2.5% of the supply per rail is shared because the
+drops add. The block is signed off at 1.25%, from the via stacks down, and
+the chip's grid takes the other 1.25%. A sparser feed than the table asks
+for is not covered by the block's sign-off.
 
 Clocks and resets
 -----------------

@@ -555,11 +555,53 @@ SRAM pin edges that face it.
 Power
 ~~~~~
 
-The grid has M1 and M2 rails, M5 and M6 straps, and grids over the SRAMs from
-their M4 pins. Its block pins are the M6 straps. The chip's M8 straps lie over
-block M6 straps at most 25 um apart and land on them through via stacks at
-most 25 um apart, as the integration notes state. The static drop limit of
-2.5% per rail is shared because the drops add: the block takes 1.25% from the
-via stacks down, and the chip's grid above them the other 1.25%. For the drop
-analysis each bank dissipates 3 mW and each line buffer 1 mW, about 50 mW for
-the block at the typical corner.
+The grid has M1 and M2 rails under every row, M3, M5 and M6 straps over the
+core, and M5 straps over each SRAM that join its M4 supply pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Layer
+     - Straps
+   * - M3, core
+     - VDD and VSS pairs every 5.4 um, 0.09 um wide, from x = 3.0 um
+   * - M5, core
+     - VDD and VSS pairs every 5.4 um, 0.12 um wide, from x = 0.3 um
+   * - M5, SRAMs
+     - VDD and VSS pairs every 5.4 um, 0.12 um wide, from 2.0 um inside each macro
+   * - M6
+     - 0.416 um wide, VSS at y = 0.513 + 10.8k um and VDD at y = 5.913 + 10.8k um
+   * - V3 to V5
+     - Arrays that fill each M3 and M6 crossing and each M5 and M6 crossing,
+       cuts at 78 x 80 nm pitch
+
+The block pins are the M6 straps. The chip lays an M8 strap over every one of
+them and lands it through via stacks at most 8 um apart, as the integration
+notes state. Each net then has an M6 strap every 10.8 um, and a stack at most
+4 um along it from any point.
+
+The core M5 straps keep the pitch, width and offset that the north and notch
+pins are placed around. The next M5 width that the technology allows above
+0.12 um is 0.216 um, and a pair of those does not fit between the pins, so
+the M5 straps stay as they are. The M3 pairs stand halfway between the M5
+pairs and are stacked onto every M6 strap that they cross. They matter most
+beside the macros, where the macro grid's halo of 2.0 um removes the strap
+pair that falls near the edge. Without M3 the cells along bank 0's east edge
+would reach a VSS strap only through 5.3 um of 18 nm rail, and those along
+line buffer 0's east edge through 4.6 um. With M3 no row end beside a macro
+lies more than 2.6 um from a strap of either net.
+
+The line buffers stand 3.78 um above the south bank row. Line buffer 1 covers
+the north end of the channel between banks 0 and 1, so the read buses of
+those banks leave the channel east through the corridor between line
+buffer 1 and bank 1, on M2 and M4. At 2.7 um that corridor ran full in global
+routing, and at 3.78 um it leaves room. The lift also puts the VSS strap at
+y = 86.913 um into the corridor, and the line buffers' own grid keeps only
+0.5 um clear below them, so the core straps of the channels underneath run on
+to that strap instead of ending 7.6 um from the nearest VSS strap below.
+
+The static drop limit of 2.5% per rail is shared because the drops add: the
+block takes 1.25% from the via stacks down, and the chip's grid above them
+the other 1.25%. For the drop analysis each bank dissipates 3 mW and each
+line buffer 1 mW, about 50 mW for the block at the typical corner.

@@ -41,6 +41,7 @@ export MACRO_PAIR_GAP = 0.432
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.7
+export LINE_BUFFER_LIFT = 3.78
 
 # Power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
@@ -49,7 +50,12 @@ export M5_STRAP_PITCH = 5.4
 export M5_STRAP_OFFSET = 0.3
 export M5_STRAP_WIDTH = 0.12
 export M5_STRAP_SPACING = 0.072
+export M3_STRAP_WIDTH = 0.09
+export M3_STRAP_SPACING = 0.09
 export M6_STRAP_PITCH = 10.8
+export M6_STRAP_WIDTH = 0.416
+export M6_STRAP_OFFSET = 0.513
+export V5_CUT_PITCH = 0.078 0.08
 
 # Placement
 export PLACE_DENSITY = 0.55

@@ -68,8 +68,10 @@ place_bank_row {4 5 6 7} $north_row
 
 # Place the line buffers at the west end of the band between the bank rows, facing one channel
 # They are centred in the band where the rows above and below them stay wide enough for taps,
-# and else stand one row halo above the south bank row. Line buffer 0 overhangs bank 0, and its
-# lowest pins need that gap to be reached without touching the bank's obstruction.
+# and else stand LINE_BUFFER_LIFT above the south bank row. Each overhangs a bank by about 1.7 um.
+# Line buffer 0's lowest pins need the gap to be reached without touching the bank's obstruction,
+# and the nets of the channel under line buffer 1 leave east through it. The lift also keeps the
+# first M6 strap above the bank row clear of the line buffers, so the channel's M5 straps reach it.
 set line_master [[dict get $lines 0] getMaster]
 set line_width [$line_master getWidth]
 set line_height [$line_master getHeight]
@@ -82,7 +84,7 @@ if {$gap < 0} {
 if {$gap >= $::env(MACRO_ROW_GAP) * $dbu} {
   set y [expr {(($band_low + $gap) / $y_grid) * $y_grid}]
 } else {
-  set lift [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+  set lift [expr {round($::env(LINE_BUFFER_LIFT) * $dbu)}]
   set y [expr {(($band_low + $lift + $y_grid - 1) / $y_grid) * $y_grid}]
 }
 set x [expr {(($notch_width + $x_grid - 1) / $x_grid) * $x_grid}]

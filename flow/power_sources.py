@@ -37,12 +37,15 @@ def read_straps(def_path, layer):
 
 
 def pick_straps(straps, pitch):
-    """Keep the sparsest set of strap rows whose neighbours lie at most pitch apart."""
+    """Keep the first and last strap rows, and the sparsest set between them whose neighbours lie
+    at most pitch apart."""
     rows = sorted({y for y, _, _ in straps})
     kept = [rows[0]]
     for y, following in zip(rows[1:], rows[2:]):
         if following - kept[-1] > pitch:
             kept.append(y)
+    if rows[-1] != kept[-1]:
+        kept.append(rows[-1])
     return [strap for strap in straps if strap[0] in kept]
 
 
@@ -60,8 +63,8 @@ def main():
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--layer", default="M6")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
-    parser.add_argument("--strap-pitch", type=float, default=25.0)
-    parser.add_argument("--stack-pitch", type=float, default=25.0)
+    parser.add_argument("--strap-pitch", type=float, default=10.8)
+    parser.add_argument("--stack-pitch", type=float, default=8.0)
     args = parser.parse_args()
 
     straps = read_straps(args.def_file, args.layer)
