@@ -90,7 +90,12 @@ $(FLOW_OUT)/global_place.odb: $(FLOW_OUT)/floorplan.odb $(FLOW_SCRIPTS)
 	$(call WRITE_DEF,$@,$(FLOW_OUT)/global_place.def)
 
 # Scan chains by location on the global placement
-$(FLOW_OUT)/stitched.odb: $(FLOW_OUT)/global_place.odb flow/scan_stitch.tcl
+$(FLOW_OUT)/ports_moved.odb: $(FLOW_OUT)/global_place.odb flow/port_registers.tcl
+	ODB_FILE=$< MOVED_ODB=$@ $(PNR_RUN) flow/port_registers.tcl > $(FLOW_OUT)/port_registers.log 2>&1 || \
+	  { tail -5 $(FLOW_OUT)/port_registers.log; exit 1; }
+	grep "^port registers:" $(FLOW_OUT)/port_registers.log
+
+$(FLOW_OUT)/stitched.odb: $(FLOW_OUT)/ports_moved.odb flow/scan_stitch.tcl
 	ODB_FILE=$< STITCHED_ODB=$@ STITCHED_DEF=$(FLOW_OUT)/stitched.def CHAIN_FILE=$(FLOW_OUT)/scan_chains.txt \
 	  $(PNR_RUN) flow/scan_stitch.tcl > $(FLOW_OUT)/stitch.log 2>&1 || { tail -5 $(FLOW_OUT)/stitch.log; exit 1; }
 	grep "^scan stitch:" $(FLOW_OUT)/stitch.log

@@ -9,7 +9,7 @@ export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} -root_buf 
                   -sink_clustering_size 30 -sink_clustering_max_diameter 50 -max_skew 40 -repair_clock_nets
 export CTS_LEAF_BUFFER = BUFx8_ASAP7_75t_SL
 export CTS_SRAM_LEAD = 30
-export CTS_HANG_REACH = 60
+export CTS_HANG_REACH = 150
 export CTS_SRAM_REACH = 300
 export CTS_FEEDER_SPACING = 60
 export CTS_HANG_TRIALS = 20

@@ -235,7 +235,8 @@ foreach clock {clk pclk} {
 
 # Hang the registers of each halo edge on one leaf at the mean arrival
 # Abutted copies then meet at the same clock arrival on both sides of the boundary. Registers behind a
-# clock gate keep their place.
+# clock gate keep their place. The port registers stand at the edge, where the tree may have no
+# buffer left once they move to their own leaf, so the leaf is fed through feeders like an SRAM.
 set reach $::env(CTS_HANG_REACH)
 foreach {edge inputs outputs} {west halo_w_in halo_w_out east halo_e_in halo_e_out} {
   set ends [concat [get_fanout -from [get_ports "${inputs}*"] -endpoints_only] \
@@ -252,7 +253,7 @@ foreach {edge inputs outputs} {west halo_w_in halo_w_out east halo_e_in halo_e_o
     }
   }
   puts "clock tree: $edge edge has [llength $iterms] port registers on the free tree and $gated behind clock gates"
-  hang_on_tree "${edge}_port" $iterms clk [dict get $mean_arrival clk] $reach
+  hang_on_tree "${edge}_port" $iterms clk [dict get $mean_arrival clk] $reach $::env(CTS_FEEDER_SPACING)
 }
 
 # Hang each SRAM clock pin on the register tree ahead of the registers that feed it

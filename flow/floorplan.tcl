@@ -27,11 +27,12 @@ foreach row [$block getRows] {
 puts "floorplan: $cut rows start at the notch edge"
 
 # Keep cells and every routing layer out of the notch
-# The routing obstruction stops 0.096 um short of the edges, because the rails of the row above the
+# The routing obstruction stops 0.072 um short of the edges, because the rails of the row above the
 # notch are centred on its edge and would lose their lower half, and because the kit reads the
-# obstruction as a wide shape, which the pixel pins on the notch edges must clear by 0.072 um.
+# obstruction as a wide shape, which the pixel pins on the notch edges must clear by 0.072 um. The
+# power grid keeps the same spacing from it, so its straps then end exactly on the notch edge.
 odb::dbBlockage_create $block 0 0 $notch_width $notch_height
-set margin [expr {round(0.096 * $dbu)}]
+set margin [expr {round(0.072 * $dbu)}]
 foreach layer [$tech getLayers] {
   if {[$layer getType] eq "ROUTING"} {
     odb::dbObstruction_create $block $layer 0 0 [expr {$notch_width - $margin}] [expr {$notch_height - $margin}]

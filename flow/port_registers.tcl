@@ -1,0 +1,61 @@
+# Halo port registers beside their pins
+
+read_db $::env(ODB_FILE)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Follow a net through buffers and inverter pairs to the registers that it reaches
+proc registers_from {net direction} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {$direction eq "in" && ![$iterm isInputSignal]} {
+      continue
+    }
+    if {$direction eq "out" && ![$iterm isOutputSignal]} {
+      continue
+    }
+    if {[$master isSequential]} {
+      lappend found $inst
+    } elseif {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+      set pin [expr {$direction eq "in" ? "Y" : "A"}]
+      set next [[$inst findITerm $pin] getNet]
+      if {$next ne "NULL"} {
+        lappend found {*}[registers_from $next $direction]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Move each halo port's register next to its pin, one row at the pin's height
+# Global placement pulls the input registers towards the window logic, up to 180 um from their
+# edge, and one leaf buffer then cannot drive the edge's port registers within the slew limit.
+# The legalizer then finds the nearest free sites.
+set moved 0
+foreach {pattern direction} {halo_w_in* in halo_e_in* in halo_w_out* out halo_e_out* out} {
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set west [expr {[$pin xMin] <= [$core xMin]}]
+    foreach inst [registers_from [$bterm getNet] $direction] {
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      set margin [expr {round(2.0 * $dbu)}]
+      set x [expr {$west ? [$core xMin] + $margin : [$core xMax] - $margin - $width}]
+      set y [expr {$pin_y - $height / 2}]
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+}
+if {$moved < 56} {
+  error "port registers: only $moved halo port registers found, expected 56"
+}
+puts "port registers: $moved halo port registers moved next to their pins"
+write_db $::env(MOVED_ODB)
