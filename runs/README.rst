@@ -82,3 +82,27 @@ unless the record says otherwise; before the clock tree they use ideal clocks.
      - 0
      - 0
      - SIGNOFF OPEN, 27 passed, ir open
+   * - `009-review-fixes`
+     - sign-off without bench, DRC and LVS
+     - +21.8
+     - 0
+     - +1.0
+     - 50 tracks
+     - 0
+     - 86,852 cells; 59.6% starting utilization (open)
+   * - `010-grid`
+     - whole flow, ir, drc, grid, routing
+     - +30.9 (flow)
+     - 0
+     - +1.7 (flow)
+     - 0
+     - 0
+     - drop 0.778% / 0.726% on the RTL of run 008
+   * - `011-clean-signoff`
+     - `make signoff` from a clean checkout
+     - +117.6
+     - 0
+     - +0.1
+     - 60 tracks
+     - 0
+     - SIGNOFF PASS, 27 passed; clock report open; 82,681 cells

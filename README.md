@@ -10,69 +10,82 @@ pixels, keeps each pixel's offset, variance and event count in eight
 
 ![Routed layout: banks in two rows, line buffers between them, the notch empty at the southwest](doc/images/layout.png)
 
-The picture shows the routed block of runs 006 and 008 (layout of commit
-c86b46c) as cell density
-over the L-shaped outline: the eight banks in two rows with paired pin
-channels, the two line buffers in the band between them, the logic above the
-empty southwest notch, and the M6 supply straps.
+The picture shows the routed block of run 011 (layout of commit b3e9c75) as
+cell density over the L-shaped outline: the eight banks in two rows with
+paired pin channels, the two line buffers in the band between them, the logic
+above the empty southwest notch, and the M6 supply straps.
 
-**The design is not signed off.** The last whole sign-off run (run 008)
-ended in SIGNOFF OPEN: 27 checks pass and the static IR drop is open. The
-open items are listed below and in `signoff/pending`.
+**The design is not signed off.** The last whole sign-off run (run 011,
+`make signoff` from a clean checkout) gave SIGNOFF PASS, with all 27 checks
+of the sign-off command passing. The project's own clock report still misses
+the SRAM clock lead window, and the floorplan starts above its target
+utilization, so the block is not signed off. The open items are listed below
+and in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 GHz | +37.9 ps (func), +507.8 ps (shift) | run 008 |
-| Hold at FF | no violation | +4.6 ps | run 008 |
-| APB clock | 200 MHz | met (in the slack above) | run 008 |
-| Throughput | 4 pixels a cycle | 4.000 pixels a cycle, back-to-back frames | run 008, bench `workload` |
-| Function | bit-exact against the model | 11 of 11 bench runs on the RTL and on both netlists from random starts; two-copy bench passes | run 008, `tb/run.sh` |
-| Clock insertion, skew | at most 350 ps, 80 ps | 264 ps mean and 27 ps over registers (sign-off); 285 ps and 60 ps over every sink (`clock-report`) | run 008 |
-| SRAM clock lead over their input registers | 20 to 40 ps | 8.1 to 51.8 ps over single registers; 19 SRAM and corner pairs leave the window | run 008, `clock-report` |
-| Cells | about 50,000 planned, ceiling 100,000 | 38,105 synthesized, 53,430 placed | run 008 |
-| Starting utilization inside the L | 53% | 52.8% at the floorplan, 55.5% routed | runs 003, 008 |
-| SLVT share | at most 32% | 7.0% of cells | run 008 |
-| Routing layers | M1 to M6, nothing on M7 | 0 shapes above M6 | run 008 |
-| Static IR drop | at most 1.25% per rail | VDD 2.68%, VSS 2.79% (a grid not yet committed read 0.77% and 1.156%) | runs 008, 007 |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations, LVS passed | run 008 |
-| Equivalence | netlists equal to the RTL | synthesized, placed and routed netlists proved | run 008, `make equivalence-final` |
-| Coverage | 90% of lines and branches | 99.3%, 98.5% | run 008 |
-| Mutants | 85% of all, 70% of control | 96.7%, 90.0% | run 008 |
-| Liberty boundary times | within 10 ps of the routed block | worst 0.8 ps (SS), 0.5 ps (TT), 0.3 ps (FF) | run 008, `make liberty-boundary` |
-| Two copies timed flat, halo and scan | setup and hold met at SS and FF | worst hold +81.8 ps (scan, FF), worst setup +556.8 ps (halo, SS) | run 008, `make pair-timing` |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 GHz | +117.6 ps (func), +391.2 ps (shift) | run 011 |
+| Hold at FF | no violation | +0.1 ps | run 011 |
+| APB clock | 200 MHz | met (in the slack above) | run 011 |
+| Throughput | 4 pixels a cycle | 4.000 pixels a cycle, back-to-back frames | run 011, bench `workload` |
+| Function | bit-exact against the model | 12 of 12 bench runs on the RTL and on both netlists from random starts; two-copy bench passes | run 011, `tb/run.sh` |
+| Clock insertion, skew | at most 350 ps, 80 ps | 308 ps and 52 ps over registers (sign-off); 349.2 ps and 78.4 ps at SS over every sink (`clock-report`) | run 011 |
+| SRAM clock lead over their input registers, at SS | 20 to 40 ps | -1.1 to 55.5 ps over single registers at SS; every SRAM leaves the window (open) | run 011, `clock-report` |
+| Cells | about 50,000 planned, ceiling 100,000 | 55,296 synthesized, 82,681 placed | run 011 |
+| Starting utilization inside the L | 53% | 59.6% at the floorplan (open), 63.8% routed | run 011 |
+| SLVT share | at most 32% | 5.1% of cells | run 011 |
+| Routing layers | M1 to M6, nothing on M7 | 0 shapes above M6 | run 011 |
+| Static IR drop | at most 1.25% per rail | VDD 0.682%, VSS 0.716% | run 011 |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations, LVS passed | run 011 |
+| Equivalence | netlists equal to the RTL | synthesized, placed and routed netlists proved | run 011 |
+| Coverage | 90% of lines and branches | 98.97%, 98.48% | run 011 |
+| Mutants | 85% of all, 70% of control | 96.7%, 90.0% | run 011 |
+| Liberty boundary times | within 10 ps of the routed block | worst 0.8 ps (SS), 0.4 ps (TT), 0.3 ps (FF) | run 011, `make liberty-boundary` |
+| Two copies timed flat, halo and scan | setup and hold met at SS and FF | worst hold +72.2 ps (scan, FF), worst setup +409.4 ps (halo, SS) | run 011, `make pair-timing` |
 
-Every figure names the run that made it (`runs/`). Runs 006 and 008 timed the
-layout that the flow of commit 3af7b01 built; the outline frozen at commit
-31b6c34 has the same values, and the RTL has not changed since commit 894d946.
+Every figure names the run that made it (`runs/`). Run 011 is `make signoff`
+on a clean checkout of commit b3e9c75, with the figures recorded in
+`runs/signoff.csv`.
 
 ## What is closed and what is open
 
-Closed: the specification, interface guide and review table; the reference
-model and its cases; the RTL, frozen at commit 31b6c34 with the outline of
-304.128 x 233.280 um and a 106.272 x 92.880 um notch (61,076 um2 inside the
-L); the self-checking benches, coverage and mutants; equivalence of every
-netlist to the RTL; the routed block at 1.0 GHz with timing met in both modes
-at every corner; DRC and LVS; the hand-off views; the Liberty boundary check
-and two copies timed flat.
+Closed: the specification, interface guide and review table, with the five
+cases of a second review (R14 to R18) fixed or shown to hold; the reference
+model and its cases; the RTL with separate statistics for the overlap rows,
+count maps that resume after a frame error, the reserved halo code in learn
+mode and a delayed shadow reset on `presetn`; the self-checking benches,
+coverage and mutants; equivalence of every netlist to the RTL; the routed
+block at 1.0 GHz with timing met in both modes at every corner; the static
+drop, with a grid fed on every M6 strap; DRC and LVS; the hand-off views;
+the Liberty boundary check and two copies timed flat; the scan shift
+through all eight chains and the four-state reset simulation.
 
 Open:
 
-- Static IR drop: 2.7% against the block's 1.25% share. The feed points on
-  every second M6 strap pair push the current of the unfed rows and of the
-  SRAMs through thin M5 straps. A denser grid with a feed on every M6 strap
-  passed the drop check at 0.77% and 1.156%, but it leaves one track of
-  global-route overflow and has had no whole sign-off run, so it is not
-  committed (run 007). It would also ask the chip for M8 straps every 5.4 um
-  and via stacks every 8 um.
-- SRAM clock lead: the tree aims the mean lead of each SRAM's input registers
-  into 20 to 40 ps, but the registers of one SRAM spread by 10 to 14 ps, so
-  single registers lie from 8.1 to 51.8 ps (`clock-report`).
-- The write-back hazard after a frame error (specification, Frame errors) is
-  stated but not covered by the bench.
-- `make signoff` has not been run from a clean checkout as one command; its
-  stages and checks were run one at a time on the layout of run 008.
+- SRAM clock lead: the registers that feed one SRAM spread by 23 to 30 ps
+  at SS, wider than the 20 to 40 ps window, and the routed mean lead lies
+  from 11.0 to 40.3 ps against the 30 ps aimed at, so single registers lie
+  from -1.1 to 55.5 ps (`clock-report`). Hold at FF is met (+0.1 ps) by the
+  sign-off timing check.
+- Starting utilization: 59.6% of the L at the floorplan against 53%. The
+  overlap-row statistics (design review R14) added 6,144 flops after the
+  outline froze, and the outline is kept because the chip's array is planned
+  on it.
+- Hold at FF passes by 0.1 ps, which leaves no margin for the 4 to 6 ps that
+  flat timing of a whole chip can add inside a block.
+- Three mutants survive (`bank_scheduler` `write_pending` after a write, the
+  enable of line buffer 1 without a window read, and the reset of one
+  status hold counter in `event_packer`). Each was applied by hand and run
+  against every bench run, and none is visible at the ports under any input
+  that the specification allows (run 011).
+- The write-back hazard of the top overlap set after a frame error
+  (specification, Frame errors) is stated as free order but not covered by
+  the bench.
+- The chip must land an M8 strap on every block M6 strap, every 5.4 um, with
+  via stacks at most 8 um apart (integration notes, Power), which is denser
+  than the plan's 25 um.
 
 ## Using the repository
 
