@@ -231,4 +231,6 @@ run or flow run that shows the fix working. Where a run has not met the fix yet,
        corners, left 19 SRAM and corner pairs outside.
      - The window holds at SS, the corner of the timing targets. Hold at FF
        is judged by the sign-off timing check.
-     - Project check `clock-report` on the routed layout.
+     - Project check `clock-report` on the routed layout. Still open in
+       run 011: the registers that feed one SRAM spread by 23 to 30 ps at
+       SS, wider than the window.
