@@ -251,10 +251,11 @@ column 0 only after the rest of the row. If the next frame starts within 48
 cycles after an error in frame row 2 or 3, each word that its frame row 0
 reads may come from before or after the old frame's update of that word: the
 outcome is free, word by word. Only frame row 0 can meet this, and only after
-a frame error. The model takes the words as written, and the bench does not
-cover this case. The write-backs of own row 0 are complete before the next
-frame's row 1 reads them. A frame that ends at an error writes word 0 of its
-last own row back with its decided columns and column 0 as it was read.
+a frame error. The reference model can give such a frame either the words
+from before or those from after the update. The write-backs of own row 0 are
+complete before the next frame's row 1 reads them. A frame that ends at an
+error writes word 0 of its last own row back with its decided columns and
+column 0 as it was read.
 
 Halo errors
 ~~~~~~~~~~~
@@ -369,6 +370,16 @@ the row after it, and its data is held until the window is decided. Frame
 rows 0 and 129 make no bank read. Row 129 itself is never written to the line
 buffer. Word 0 of a row is written back one cycle after word 15, once column 0
 has been decided, so a bank never gets two writes in one cycle.
+
+At the macro pins the schedule comes down to three rules:
+
+- A bank is read at most once in any two consecutive cycles.
+- After the clearing sweep, a bank word is written only as the write-back of
+  a read, so it is never written twice without a read of it in between.
+- A line buffer is read only for a window read. Each even beat of frame rows
+  2 to 129 that a frame uses makes one window read, in which each line buffer
+  takes one read at edge E+9 (E captures the beat, as in the interface
+  guide), one for the window's middle row and one for its top row.
 
 The overlap statistics are held in registers, 2 rows of 16 words of 192 bits,
 each word holding 8 pixels of offset and variance in the layout of the

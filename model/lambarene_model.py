@@ -65,6 +65,11 @@ RESET_HALO_SETTLE = 12
 HALO_DELAY = 9
 POLL_LIMIT_PCLK = 2000
 
+# A frame start this soon after a frame error in frame row 2 or 3 may read top overlap words from before
+# the old frame's update of them
+TOP_RACE_CYCLES = 48
+TOP_RACE_ROWS = (2, 3)
+
 
 class ModelError(Exception):
     pass
@@ -542,9 +547,11 @@ class Copy:
         self.frame_number = 0
         self.batch = 0
         self.resume = None
+        self.top_race = None
 
-    # Correction of every beat that the frame used
-    def correct(self, attempt, settings):
+    # Correction of every beat that the frame used. With top_before, frame row 0 reads the top overlap
+    # words as they stood before the last frame's update.
+    def correct(self, attempt, settings, top_before=None):
         residuals = [[None] * COLUMNS for _ in range(FRAME_ROWS)]
         flags = [[0] * COLUMNS for _ in range(FRAME_ROWS)]
         codes = [[None] * COLUMNS for _ in range(FRAME_ROWS)]
@@ -552,7 +559,9 @@ class Copy:
         tau = settings.tau
         for index in range(attempt.used):
             row, beat = divmod(index, BEATS)
-            if row in OVERLAP_ROWS:
+            if row == 0 and top_before is not None:
+                offsets, variances = top_before
+            elif row in OVERLAP_ROWS:
                 offsets = self.overlap_offsets[row]
                 variances = self.overlap_variances[row]
             else:
@@ -880,6 +889,7 @@ class System:
     def __init__(self, stimuli, commands, names=None, racing_outcome="taken"):
         self.racing_outcome = racing_outcome
         self.racing_count = 0
+        self.top_racing_count = 0
         self.stimuli = stimuli
         self.commands = commands
         self.names = names or [f"copy{index}" for index in range(len(stimuli))]
@@ -1008,14 +1018,35 @@ class System:
                     copy.status[STATUS_FRAME_ERROR].add(attempt.start, attempt.end_cycle + TRAILER_SEEN[1], 1, False)
                 continue
             settings = copy.working.copy()
-            codes, residuals, flags = copy.correct(attempt, settings)
+            codes, residuals, flags = copy.correct(attempt, settings, self.top_race_words(copy, attempt))
             copy.halo_outputs(attempt, residuals, flags, settings.learn)
             prepared.append((index, attempt, settings, codes, residuals, flags))
         for index, attempt, settings, codes, residuals, flags in prepared:
             copy = self.copies[index]
             west, east = self.halo_inputs(index, attempt)
+            top_before = (list(copy.overlap_offsets[0]), list(copy.overlap_variances[0]))
             result = copy.resolve(attempt, settings, codes, residuals, flags, west, east)
             copy.finish_frame(attempt, result)
+            error_row = attempt.used // BEATS
+            if attempt.kind not in ("complete", "killed") and error_row in TOP_RACE_ROWS:
+                copy.top_race = (attempt.error_cycle, top_before)
+            else:
+                copy.top_race = None
+
+    # The top overlap words that a frame start soon after a frame error reads: as written by the old
+    # frame ("taken"), or as they stood before its update ("kept"). Each such frame start takes the next
+    # outcome of a list in turn, counted apart from the commits that presetn meets.
+    def top_race_words(self, copy, attempt):
+        race = copy.top_race
+        copy.top_race = None
+        if race is None or attempt.start - race[0] > TOP_RACE_CYCLES:
+            return None
+        copy.coverage.add("top_overlap_races")
+        outcome = self.racing_outcome
+        if not isinstance(outcome, str):
+            outcome = outcome[self.top_racing_count % len(outcome)]
+        self.top_racing_count += 1
+        return race[1] if outcome == "kept" else None
 
     def halo_inputs(self, index, attempt):
         west = [None] * FRAME_ROWS

@@ -619,6 +619,9 @@ def check_outcomes(builder, taken, kept):
                     differing.add(parts[index])
     if not differing:
         raise ModelError(f"{builder.name}: no part tells the two outcomes apart")
+    races = taken.racing_count + taken.top_racing_count
+    if races != len(builder.parts):
+        raise ModelError(f"{builder.name}: {races} races in {len(builder.parts)} parts")
     print(f"  outcomes: {len(differing)} of {len(builder.parts)} parts tell the two outcomes apart, and no part "
           f"depends on the outcome of the part before it", flush=True)
 
@@ -685,6 +688,31 @@ def build_backpressure():
     builder.read(fourth.end + 300, ADDR_STATUS, mask=STATUS_CORE_READY | STATUS_CONFIGURED | STATUS_FRAME_ERROR
                  | STATUS_HALO_ERROR | STATUS_TRAILER_LOST, expect=STATUS_CORE_READY | STATUS_CONFIGURED,
                  note="STATUS after the toggled frame")
+
+    # rst_n for two cycles while events are dropped, so that it meets the hold time of the EVENT_DROPPED
+    # toggle, and dropped events again in the first frame after it
+    builder.idle_until(builder.apb_cursor + 20)
+    codes = sensor.dark_codes()
+    sensor.scatter_hits(codes, 300, low=30, high=600, rows=(0, 9))
+    for column in range(0, COLUMNS, 4):
+        sensor.add_cluster(codes, 10, column, 200)
+        sensor.add_cluster(codes, 11, column + 2, 200)
+    cut = builder.frame(codes, fault={"kind": "truncate", "row": 12, "beat": 11}, gaps=[0] * (FRAME_ROWS - 1),
+                        expect="killed")
+    builder.ready_low(cut.start, cut.end + 4)
+    builder.reset(2)
+    builder.poll(builder.cycle + 260, ADDR_STATUS, STATUS_CORE_READY, STATUS_CORE_READY, allow=140, note="CORE_READY")
+    builder.write(builder.apb_cursor, ADDR_STATUS, STATUS_STICKY, note="clear sticky bits after rst_n")
+    commit = builder.commit(builder.apb_cursor)
+    builder.idle_until(commit.at + 40)
+    codes = sensor.dark_codes()
+    sensor.scatter_hits(codes, 300, low=30, high=600, rows=(0, 12))
+    again = builder.frame(codes, fault={"kind": "gap", "row": 10, "beat": 5})
+    builder.ready_low(again.start, again.end + 20)
+    builder.idle(40)
+    last = builder.frame(sensor.dark_codes(), fault={"kind": "gap", "row": 4, "beat": 5})
+    builder.read(last.end + 200, ADDR_STATUS, mask=STATUS_EVENT_DROPPED, expect=STATUS_EVENT_DROPPED,
+                 note="EVENT_DROPPED after rst_n")
     return builder
 
 
@@ -1711,6 +1739,8 @@ def build_overlap_rows():
     last = builder.frame(codes, random_halo(rng), random_halo(rng))
     builder.read(builder.cycle + 200, ADDR_STATUS, expect=STATUS_CORE_READY | STATUS_CONFIGURED | STATUS_FRAME_ERROR,
                  note="final STATUS")
+    builder.idle_until(builder.apb_cursor + 40)
+    add_top_race_parts(builder)
 
     # Check the plan against the model: the residuals of 30 win in the first frame, and the top overlap
     # pixel of column 44 adds its 9 to the cluster sum in the last
@@ -1723,6 +1753,87 @@ def build_overlap_rows():
                 raise ModelError(f"{builder.name}: the frame at {start} has no event {event}")
     builder.checks.append(check)
     return builder
+
+
+# Frame errors in frame rows 2 and 3 followed by a frame start within the race window. Each entry gives
+# the top overlap pixel that the error frame changes, the error and the idle cycles before the next frame.
+TOP_RACES = [
+    (3, {"kind": "truncate", "row": 2, "beat": 17}, 0),
+    (60, {"kind": "truncate", "row": 2, "beat": 17}, 0),
+    (3, {"kind": "truncate", "row": 2, "beat": 2}, 0),
+    (3, {"kind": "truncate", "row": 2, "beat": 6}, 0),
+    (3, {"kind": "truncate", "row": 2, "beat": 10}, 0),
+    (20, {"kind": "truncate", "row": 2, "beat": 6}, 0),
+    (60, {"kind": "truncate", "row": 2, "beat": 16}, 0),
+    (3, {"kind": "truncate", "row": 3, "beat": 1}, 0),
+    (124, {"kind": "truncate", "row": 3, "beat": 1}, 0),
+    (117, {"kind": "truncate", "row": 3, "beat": 6}, 0),
+    (100, {"kind": "gap", "row": 2, "beat": 30}, 0),
+    (20, {"kind": "early_tlast", "row": 2, "beat": 9}, 4),
+    (3, {"kind": "gap", "row": 3, "beat": 3}, 12),
+    (3, {"kind": "gap", "row": 3, "beat": 3}, 40),
+]
+
+# Codes of the changed pixel in the error frame, the racing frame and the frame that shows it, and the
+# tau of that last frame
+TOP_RACE_CODES = (16, 10, 8)
+TOP_RACE_TAU = 0x0A
+TOP_RACE_EVENT = 300
+
+
+# The racing frame learns from a residual taken with the old or the new offset, so its variance differs.
+# The next frame's top pixel is a candidate under one variance and not the other, and adds its residual
+# to the cluster sum of the event below it.
+def check_top_race_codes(gain=128, k=3):
+    first, second, third = TOP_RACE_CODES
+    offset = update_offset(0, first, k)
+    variance = update_variance(0, correct(first, 0, gain), k)
+    kept = update_variance(variance, correct(second, 0, gain), k)
+    taken = update_variance(variance, correct(second, offset, gain), k)
+    residual = correct(third, update_offset(offset, second, k), gain)
+    if is_candidate(residual, TOP_RACE_TAU, kept) == is_candidate(residual, TOP_RACE_TAU, taken):
+        raise ModelError("top race codes do not tell the two outcomes apart")
+
+
+def add_top_race_parts(builder):
+    check_top_race_codes()
+    first_code, second_code, third_code = TOP_RACE_CODES
+    gap_end = {"kind": "gap", "row": 4, "beat": 2}
+    rng = random.Random(1313)
+
+    # Negative halo values, which are never candidates, and differ from one row to the next
+    def quiet_edge():
+        return [halo_encode(-rng.randint(1, 400), 0) for _ in range(FRAME_ROWS)]
+
+    for column, fault, idle in TOP_RACES:
+        builder.parts.append(builder.cycle)
+
+        # Clear the statistics and learn from codes of 0, so that only the chosen pixel moves
+        builder.reset(16)
+        builder.poll(builder.cycle + 260, ADDR_STATUS, STATUS_CORE_READY, STATUS_CORE_READY, allow=140,
+                     note="CORE_READY")
+        builder.configure(builder.apb_cursor, tau=TOP_RACE_TAU, k=3, learn=1, gains=[None] * column + [128])
+        commit = builder.commit(builder.apb_cursor)
+        builder.idle_until(commit.at + 40)
+        codes = [[0] * COLUMNS for _ in range(FRAME_ROWS)]
+        codes[0][column] = first_code
+        builder.frame(codes, quiet_edge(), quiet_edge(), fault=fault)
+        builder.idle(idle)
+
+        # The racing frame, which ends in frame row 4
+        codes = [[0] * COLUMNS for _ in range(FRAME_ROWS)]
+        codes[0][column] = second_code
+        racing = builder.frame(codes, quiet_edge(), quiet_edge(), fault=gap_end)
+        builder.configure(racing.start + 40, learn=0)
+        builder.commit(builder.apb_cursor)
+        builder.idle_until(builder.apb_cursor + 20)
+
+        # The event below the pixel shows whether it is a candidate
+        codes = [[0] * COLUMNS for _ in range(FRAME_ROWS)]
+        codes[0][column] = third_code
+        codes[1][column] = TOP_RACE_EVENT
+        builder.frame(codes, quiet_edge(), quiet_edge(), fault=gap_end)
+        builder.idle(60)
 
 
 def build_pair():
@@ -1958,6 +2069,10 @@ not edit the files by hand. Change the generator and run it again. The file
 layout is given in the reference model guide, section Case files. The other
 folders and files hold the bad inputs of the project's own checks, written by
 hand and described in ``checks/README.rst``.
+
+``reset_commit`` and ``overlap_rows`` hold parts with two allowed outcomes,
+and the bench takes either in each part. The SRAM schedule at the macro pins
+is checked in every run from the stimulus alone and needs no file here.
 
 """
 
