@@ -23,11 +23,13 @@ CORNER_LINES = {
     "parasitics": re.compile(r"parasitics (?P<source>SPEF|placement estimate)"),
     "clock": re.compile(rf"clock (?P<clock>\w+) {FIGURES} macros=(?P<macros>\d+) leaves=(?P<leaves>\d+) port_leaves=(?P<port>[01])"),
     "sram": re.compile(rf"sram (?P<name>\S+) arrival=(?P<arrival>{NUMBER}) {FIGURES}"),
+    "sram_slack": re.compile(rf"sram_slack (?P<name>\S+) setup=(?P<setup>{NUMBER}) hold=(?P<hold>{NUMBER})"),
     "port": re.compile(rf"port (?P<edge>west|east) (?P<clock>\w+) {FIGURES} leaves=(?P<leaves>\d+) offset=(?P<offset>{NUMBER})"),
     "error": re.compile(r"error (?P<text>.+)"),
     "done": re.compile(r"done"),
 }
-STAGE_LINE = re.compile(r"stage (?P<stage>\S+) hold_buffers=(?P<hold>\d+) cells=(?P<cells>\d+)")
+STAGE_LINE = re.compile(r"stage (?P<stage>\S+) hold_buffers=(?P<hold>\d+) scan=(?P<scan>\d+) sram=(?P<sram>\d+) "
+                        r"functional=(?P<functional>\d+) cells=(?P<cells>\d+)")
 
 
 def parse(lines, prefix, patterns):
@@ -76,7 +78,7 @@ def run_stage(arguments, stage, path):
     records = parse(lines, f"{PREFIX}: ", {"stage": STAGE_LINE})
     if len(records) != 1 or records[0][1]["stage"] != stage:
         raise CheckError(f"stage {stage}: no hold buffer count, see {log}")
-    return int(records[0][1]["hold"]), int(records[0][1]["cells"])
+    return {key: int(value) for key, value in records[0][1].items() if key != "stage"}
 
 
 def judge_corner(corner, records):
@@ -109,6 +111,9 @@ def judge_corner(corner, records):
             if corner == SRAM_LEAD_CORNER and (low < SRAM_LEAD_PS[0] or high > SRAM_LEAD_PS[1]):
                 misses.append(f"{corner} {fields['name']}: lead {low:.1f} to {high:.1f} ps, outside "
                               f"{SRAM_LEAD_PS[0]:.0f} to {SRAM_LEAD_PS[1]:.0f}")
+        elif kind == "sram_slack":
+            rows.append(f"{corner:4} SRAM {fields['name']:36} input slack setup {float(fields['setup']):7.1f} "
+                        f"hold {float(fields['hold']):7.1f}")
         elif kind == "port":
             ports += 1
             rows.append(f"{corner:4} {fields['edge']:4} ports {fields['clock']:5} {fields['count']:>3} registers on "
@@ -165,8 +170,9 @@ def main():
 
     # Hold buffers at each stage
     for stage, path in arguments.stage:
-        hold, cells = run_stage(arguments, stage, path)
-        rows.append(f"stage {stage:10} hold buffers {hold:>6} of {cells} cells")
+        counts = run_stage(arguments, stage, path)
+        rows.append(f"stage {stage:10} hold buffers {counts['hold']:>6} of {counts['cells']} cells: "
+                    f"{counts['scan']} on scan inputs, {counts['sram']} on SRAM inputs, {counts['functional']} functional")
 
     # Write the report and the verdict
     report = os.path.join(arguments.out, "report.txt")

@@ -7,9 +7,6 @@ foreach lib $::env(LIB_FILES) {
 source [file join [file dirname [info script]] read_layout.tcl]
 read_sdc $::env(SDC_FILE)
 
-# Take nominal delays through the propagated tree. The mode's derates are left out,
-# because the targets are figures of the tree and not of one timing check.
-unset_timing_derate
 set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
   read_spef $::env(SPEF_FILE)
@@ -23,6 +20,22 @@ if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
 set corner $::env(CORNER)
 set prefix "clock-report: $corner"
 puts "$prefix parasitics $parasitics"
+
+# Give the worst setup and hold slack at each SRAM's data, address and enable pins, with the mode's derates
+foreach sram [get_cells -filter "ref_name =~ fakeram*" *] {
+  set inputs [get_pins -of_objects $sram -filter "direction == input && name != clk"]
+  set setup [get_property [lindex [get_timing_paths -to $inputs -path_delay max -group_path_count 1] 0] slack]
+  set hold [get_property [lindex [get_timing_paths -to $inputs -path_delay min -group_path_count 1] 0] slack]
+  if {$setup eq "" || $hold eq ""} {
+    puts "$prefix error SRAM [get_full_name $sram] has no timed input path"
+    continue
+  }
+  puts [format "%s sram_slack %s setup=%.1f hold=%.1f" $prefix [get_full_name $sram] $setup $hold]
+}
+
+# Take nominal delays through the propagated tree. The mode's derates are left out,
+# because the targets are figures of the tree and not of one timing check.
+unset_timing_derate
 
 proc figures {values} {
   set sorted [lsort -real $values]
