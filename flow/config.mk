@@ -36,12 +36,11 @@ export MAX_ROUTING_LAYER = M6
 # Macros
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_CHANNEL_WIDTH = 16.4
-export MACRO_ROW_GAP = 15.0
 export MACRO_PAIR_GAP = 0.432
 export MACRO_PLACE_HALO = 2 2
+export LINE_BUFFER_NOTCH_CLEARANCE = 10.8
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.7
-export LINE_BUFFER_LIFT = 3.78
 
 # Power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl

@@ -66,12 +66,13 @@ place_bank_row {0 1 2 3} 0
 set north_row [expr {(($height - $bank_height) / $y_grid) * $y_grid}]
 place_bank_row {4 5 6 7} $north_row
 
-# Place the line buffers at the west end of the band between the bank rows, facing one channel
-# They are centred in the band where the rows above and below them stay wide enough for taps,
-# and else stand LINE_BUFFER_LIFT above the south bank row. Each overhangs a bank by about 1.7 um.
-# Line buffer 0's lowest pins need the gap to be reached without touching the bank's obstruction,
-# and the nets of the channel under line buffer 1 leave east through it. The lift also keeps the
-# first M6 strap above the bank row clear of the line buffers, so the channel's M5 straps reach it.
+# Place the line buffers at the west end of the band between the bank rows, facing each other
+# Line buffer 0 stands by the notch and line buffer 1 right over bank 1, so that the mouths of the
+# channels between banks 0 and 1 and between banks 4 and 5 open into the space between them, where the
+# window builder sits. Over a channel's mouth a line buffer left the channel's nets only the gaps above
+# and below it, and global routing overflowed there. Both are centred in the band. Line buffer 0 stands
+# LINE_BUFFER_NOTCH_CLEARANCE east of the notch, because the pixel pins on both notch edges meet at its
+# corner and their nets need a way from the area above the notch to the band under the line buffer.
 set line_master [[dict get $lines 0] getMaster]
 set line_width [$line_master getWidth]
 set line_height [$line_master getHeight]
@@ -81,16 +82,11 @@ set gap [expr {($band_high - $band_low - $line_height) / 2}]
 if {$gap < 0} {
   error "macros: the line buffers do not fit between the bank rows"
 }
-if {$gap >= $::env(MACRO_ROW_GAP) * $dbu} {
-  set y [expr {(($band_low + $gap) / $y_grid) * $y_grid}]
-} else {
-  set lift [expr {round($::env(LINE_BUFFER_LIFT) * $dbu)}]
-  set y [expr {(($band_low + $lift + $y_grid - 1) / $y_grid) * $y_grid}]
-}
-set x [expr {(($notch_width + $x_grid - 1) / $x_grid) * $x_grid}]
+set y [expr {(($band_low + $gap) / $y_grid) * $y_grid}]
+set x [expr {(($notch_width + round($::env(LINE_BUFFER_NOTCH_CLEARANCE) * $dbu) + $x_grid - 1) / $x_grid) * $x_grid}]
 put_macro [dict get $lines 0] $x $y MY
-set x [expr {(($x + $line_width + $channel + $x_grid - 1) / $x_grid) * $x_grid}]
-put_macro [dict get $lines 1] $x $y R0
+set x [[dict get $banks 1] getBBox]
+put_macro [dict get $lines 1] [$x xMin] $y R0
 
 # Check that every macro lies inside the die, clear of the notch and of the others
 set boxes {}

@@ -111,12 +111,20 @@ foreach name $side_edge_pins {
   incr position [expr {-$pixel_pitch}]
 }
 
-# Place the north pins from west to east: APB, clocks and resets, events, counts
-# The pins stay west of the north bank row, over the logic that they serve.
+# Place the core clock pin at the top of the channel between banks 4 and 5
+# That is the point of the north edge nearest the far registers in the south-east, which the tree
+# reaches about 90 um sooner than from the west end of the edge.
 set north_pitch [expr {round($::env(NORTH_PIN_PITCH) * $dbu)}]
+set bank_width [$bank_master getWidth]
+set bank_channel [expr {int(ceil($::env(MACRO_CHANNEL_WIDTH) * $dbu / round(0.432 * $dbu))) * round(0.432 * $dbu)}]
+set clock_position [expr {$width - 3 * $bank_width - round($::env(MACRO_PAIR_GAP) * $dbu) - 3 * $bank_channel / 2}]
+place_pin clk M5 north [clear_of_straps $clock_position $north_pitch] $height
+
+# Place the other north pins from west to east: APB, the APB clock and resets, events, counts
+# The pins stay west of the north bank row, over the logic that they serve.
 set groups [list \
   [concat psel penable pwrite [bits paddr 12] [bits pstrb 4] [bits pwdata 32] pready pslverr [bits prdata 32]] \
-  [list presetn pclk clk rst_n scan_en] \
+  [list presetn pclk rst_n scan_en] \
   [concat evt_tready evt_tvalid evt_tlast [bits evt_tdata 64]] \
   [concat cnt_tvalid cnt_tlast [bits cnt_tdata 32]]]
 set count [llength [concat {*}$groups]]
