@@ -453,12 +453,26 @@ lead is made of buffer delay, which shrinks to about 0.57 of its SS value at
 FF, so no lead can stay inside the window at both corners, and hold at FF is
 left to the timing check. The port registers of each
 edge hang on one leaf buffer near that edge, close to the mean arrival.
+The registers that feed the SRAMs (the banks' shared address and write-data
+registers, and each line buffer's own) have leaves of their own under one
+driver that is tuned to the mean arrival, and a clock gate above some of them
+gets a tuned buffer of its own, so that each SRAM's registers arrive together.
+
+Hold is repaired after detailed routing, on extracted wires at the SS and FF
+corners, to 6 ps beyond the 8 ps uncertainty. Flat timing of abutted copies
+and the chip's own clock arrivals move a block's hold by a few picoseconds,
+and the 6 ps cover that without buffers at the chip level.
 
 Scan is full and muxed. Chains 0 to 6 hold the `clk` flops and chain 7 the
-`pclk` flops, with no lockup latch. Each chain starts near the west edge
+`pclk` flops, with no lockup latch. Chains 0 to 6 differ in length by at
+most one flop (2,627 or 2,628), and chain 7 holds the 1,111 `pclk` flops, so
+a shift takes 2,628 cycles. Each chain starts near the west edge
 (`scan_in[j]`) and ends near the east edge (`scan_out[j]`), and none ends on a
-synchronizer's first stage. In `shift` both clocks run at 100 MHz from the
-tester.
+synchronizer's first stage. The flops of a chain are ordered by the clock
+tree once it is built: flops of one leaf follow each other, and a step to
+another leaf goes where possible to one that is clocked no later at the FF
+corner, so that shifting needs few hold buffers. In `shift` both clocks run
+at 100 MHz from the tester.
 
 Timing targets
 --------------

@@ -9,6 +9,7 @@ export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} -root_buf 
                   -sink_clustering_size 30 -sink_clustering_max_diameter 50 -max_skew 40 -repair_clock_nets
 export CTS_LEAF_BUFFER = BUFx8_ASAP7_75t_SL
 export CTS_SRAM_LEAD = 30
+export CTS_SRAM_LEAF_SIZE = 24
 export CTS_HANG_REACH = 150
 export CTS_SRAM_REACH = 300
 export CTS_FEEDER_SPACING = 60
@@ -17,3 +18,8 @@ export CTS_FEEDER_BUFFER = BUFx12f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 5
+
+# Scan chains ordered on the built tree: a step to a leaf clocked more than SCAN_ORDER_SKEW ps later at
+# the fast corner needs hold buffers, so it counts SCAN_ORDER_PENALTY um of extra wire
+export SCAN_ORDER_SKEW = 0
+export SCAN_ORDER_PENALTY = 50

@@ -99,7 +99,7 @@ proc feed_from {name tree_net tree_x tree_y input x y spacing extra} {
 # The buffer input moves over the tree nets within reach, and stays on the one that brings the pins
 # closest to the target arrival at every scene. With a spacing, a chain of feeders repeats the wire
 # from the tree net, and the first of them keeps the tree net's own load small.
-proc hang_on_tree {name iterms clock targets reach {spacing 0}} {
+proc hang_on_tree {name iterms clock targets reach {spacing 0} {measured_pins {}}} {
   upvar block block leaf_master leaf_master dbu dbu scenes scenes
 
   # Place the buffer at the centre of its load pins
@@ -128,6 +128,9 @@ proc hang_on_tree {name iterms clock targets reach {spacing 0}} {
     $iterm connect $net
   }
   set loads [lmap iterm $iterms {sta::db_to_sta_pin $iterm}]
+  if {[llength $measured_pins]} {
+    set loads $measured_pins
+  }
   set state [list $name $x $y $loads [$buffer findITerm A]]
   tune_feed $state $clock $targets $reach $spacing
   return $state
@@ -256,6 +259,118 @@ foreach {edge inputs outputs} {west halo_w_in halo_w_out east halo_e_in halo_e_o
   hang_on_tree "${edge}_port" $iterms clk [dict get $mean_arrival clk] $reach $::env(CTS_FEEDER_SPACING)
 }
 
+# Give the registers that feed each group of SRAMs leaves of their own under one driver
+# The banks share their address and write-data registers, and each line buffer has its own. Leaves of
+# the general tree spread these registers by 25 to 30 ps, wider than the SRAM lead window, so they get
+# clusters of at most CTS_SRAM_LEAF_SIZE flops by location, each with a leaf buffer at its centre, all
+# driven from one buffer that is tuned to the mean register arrival. A clock gate above some of them
+# gets a buffer of its own, tuned so that the group's registers behind it arrive at the mean.
+proc split_by_location {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms {[$iterm getBBox] xMin}]
+  set ys [lmap iterm $iterms {[$iterm getBBox] yMin}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lmap iterm $iterms x $xs y $ys {list [expr {$axis ? $y : $x}] $iterm}]
+  set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+  set clusters [expr {([llength $iterms] + $size - 1) / $size}]
+  set half [expr {($clusters / 2) * [llength $iterms] / $clusters}]
+  concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] [split_by_location [lrange $sorted $half end] $size]
+}
+
+set sram_groups {}
+foreach sram [get_cells -filter "ref_name =~ fakeram*" *] {
+  set registers [lsort [lmap pin [sram_input_registers $sram] {get_full_name $pin}]]
+  dict lappend sram_groups $registers [get_full_name $sram]
+}
+# Find the clock gate above a register, through tree buffers
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return NULL
+}
+
+# A register that feeds SRAMs of two groups stays with the first
+set group_index 0
+set hung_gates {}
+set grouped {}
+dict for {registers srams} $sram_groups {
+  set iterms {}
+  set gates {}
+  foreach name $registers {
+    if {[dict exists $grouped $name]} {
+      continue
+    }
+    dict set grouped $name 1
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {[on_free_tree $iterm]} {
+      lappend iterms $iterm
+    } else {
+      set gate [clock_gate_of $iterm]
+      if {$gate eq "NULL"} {
+        error "clock tree: [$iterm getName] is neither on the free tree nor behind a clock gate"
+      }
+      dict lappend gates [$gate getName] [sta::db_to_sta_pin $iterm]
+    }
+  }
+
+  # Hang each clock gate of the group at the mean arrival, judged at the group's registers behind it
+  dict for {gate_name pins} $gates {
+    if {$gate_name in $hung_gates} {
+      continue
+    }
+    lappend hung_gates $gate_name
+    set gate [$block findInst $gate_name]
+    set name "sram_gate_[llength $hung_gates]"
+    hang_on_tree $name [list [$gate findITerm CLK]] clk [dict get $mean_arrival clk] $reach $::env(CTS_FEEDER_SPACING) $pins
+  }
+  puts "clock tree: SRAM group $group_index ([llength $srams] SRAMs) has [llength $iterms] input registers on the free tree and [dict size $gates] clock gates"
+  if {![llength $iterms]} {
+    incr group_index
+    continue
+  }
+  set old_nets [lsort -unique [lmap iterm $iterms {$iterm getNet}]]
+  set leaf_inputs {}
+  set leaf_index 0
+  foreach cluster [split_by_location $iterms $::env(CTS_SRAM_LEAF_SIZE)] {
+    set xs [lmap iterm $cluster {[$iterm getBBox] xMin}]
+    set ys [lmap iterm $cluster {[$iterm getBBox] yMin}]
+    set leaf [odb::dbInst_create $block $leaf_master "sram_group_${group_index}_leaf_$leaf_index"]
+    $leaf setLocation [expr {round([mean_of $xs])}] [expr {round([mean_of $ys])}]
+    $leaf setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "sram_group_${group_index}_leaf_${leaf_index}_clock"]
+    $net setSigType CLOCK
+    [$leaf findITerm Y] connect $net
+    foreach iterm $cluster {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend leaf_inputs [$leaf findITerm A]
+    incr leaf_index
+  }
+  remove_idle_buffers $old_nets
+  puts "clock tree: SRAM group $group_index has its [llength $iterms] free registers on $leaf_index leaves of its own"
+  set measured [lmap iterm $iterms {sta::db_to_sta_pin $iterm}]
+  hang_on_tree "sram_group_$group_index" $leaf_inputs clk [dict get $mean_arrival clk] $reach $::env(CTS_FEEDER_SPACING) $measured
+  incr group_index
+}
+estimate_parasitics -placement
+
 # Hang each SRAM clock pin on the register tree ahead of the registers that feed it
 # The SRAMs need 50 ps of hold and have setup to spare, so the pin leads its input registers by
 # CTS_SRAM_LEAD, inside the skew window. The lead is tuned at the slow corner, where the timing
@@ -306,6 +421,10 @@ dict for {name entry} $sram_hangs {
 
 # Legalize the new buffers
 detailed_placement
+estimate_parasitics -placement
+
+# Order the scan chains leaf by leaf
+source [file join [file dirname [info script]] scan_order.tcl]
 estimate_parasitics -placement
 
 # Time the ports against the built tree
