@@ -17,8 +17,8 @@ SYNTH_DIR := $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 FLOW_OUT := $(BUILD_DIR)/flow
 
-.PHONY: all synth outline check-constraints floorplan stitch place cts global-route route final power-sources equivalence equivalence-placed equivalence-final early \
-        check-floorplan check-floorplan-bad check-floorplan-final picture handoff signoff clean
+.PHONY: all synth outline check-constraints floorplan stitch place cts global-route route eco final power-sources equivalence equivalence-placed equivalence-final early \
+        check-floorplan check-floorplan-bad check-floorplan-final picture picture-congestion picture-final handoff signoff clean
 all: place
 
 $(SYNTH_DIR) $(FLOW_OUT):
@@ -70,6 +70,7 @@ FLOW_SCRIPTS := flow/config.mk flow/$(DESIGN_NAME).sdc constraints/func.sdc flow
 FLOW = cd $(ORFS_DIR) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk PROJECT_DIR=$(PROJECT_DIR) WORK_HOME=$(ORFS_DIR) \
        OUTLINE_FILE=$(abspath $(OUTLINE_FILE)) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) NUM_CORES=$(NUM_CORES) \
+       SCAN_CHAIN_FILE=$(abspath $(FLOW_OUT))/scan_chains_cts.txt \
        DONT_USE_CELLS="$(FLOW_DONT_USE)" $(PNR_FLOW_ARGS) \
        -o $(RESULTS_DIR)/1_2_yosys.v -o $(RESULTS_DIR)/1_2_yosys.sdc
 WRITE_DEF = ODB_FILE=$(1) DEF_FILE=$(2) $(PNR_RUN) flow/write_def.tcl > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
@@ -115,7 +116,7 @@ $(FLOW_OUT)/placed.odb: $(FLOW_OUT)/stitched.odb
 place: $(FLOW_OUT)/placed.odb
 
 # Clock tree, with timing repaired on the built tree
-CTS_SCRIPTS := flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_arrivals.tcl flow/route_layers.tcl
+CTS_SCRIPTS := flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_order.tcl flow/clock_arrivals.tcl flow/route_layers.tcl
 ROUTE_SCRIPTS := flow/route.mk flow/route_layers.tcl flow/stage_report.tcl
 
 $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/placed.odb $(CTS_SCRIPTS)
@@ -142,8 +143,20 @@ $(FLOW_OUT)/routed.odb: $(FLOW_OUT)/global_route.odb
 
 route: $(FLOW_OUT)/routed.odb
 
+# Timing ECO on the routed database: hold to its margin, then setup and limits, routed incrementally
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/routed.odb flow/eco.tcl flow/route.mk flow/clock_arrivals.tcl
+	cp $< $(RESULTS_DIR)/5_route.odb
+	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > $(FLOW_OUT)/eco.log 2>&1 || \
+	  { tail -5 $(FLOW_OUT)/eco.log; exit 1; }
+	grep -E "^eco:" $(FLOW_OUT)/eco.log
+	cp $(RESULTS_DIR)/5_4_eco.odb $@
+	$(call WRITE_DEF,$@,$(FLOW_OUT)/eco.def)
+
+eco: $(FLOW_OUT)/eco.odb
+
 # Final database, DEF and GDS, the GDS merged from the final DEF with the cells kept as instances
-$(FLOW_OUT)/final.odb: $(FLOW_OUT)/routed.odb
+$(FLOW_OUT)/final.odb: $(FLOW_OUT)/eco.odb
+	cp $< $(RESULTS_DIR)/5_route.odb
 	$(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(RESULTS_DIR)/6_final.def $(FLOW_OUT)/final.def
 	cp $(RESULTS_DIR)/6_final.gds $(FLOW_OUT)/final.gds
@@ -174,12 +187,20 @@ check-floorplan-bad: $(FLOW_OUT)/placed.odb
 	  echo "check-floorplan-bad: the moved pin passed"; exit 1; fi
 	grep "FAIL pin offsets" $(FLOW_OUT)/check_floorplan_bad.log
 
-# Picture of the placed layout
+# Pictures: the placed layout with its density, the global route with its overflow, and the final layout
+PICTURE = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_VIEWS="$(MACRO_VIEWS)" PICTURE_MODE=$(1) \
+          DEF_FILE=$(2) IMAGE_FILE=$(3) CONGESTION_REPORT=$(ORFS_DIR)/reports/asap7/$(DESIGN_NAME)/base/congestion.rpt \
+          timeout 300 openroad -no_init -no_splash -exit flow/picture.tcl > $(3).log 2>&1 || { tail -5 $(3).log; exit 1; }; \
+          echo "picture: $(3)"
+
 picture: $(FLOW_OUT)/placed.odb
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_VIEWS="$(MACRO_VIEWS)" \
-	DEF_FILE=$(FLOW_OUT)/placed.def IMAGE_FILE=$(FLOW_OUT)/placed.png \
-	timeout 300 openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_OUT)/picture.log 2>&1 || { tail -5 $(FLOW_OUT)/picture.log; exit 1; }
-	@echo "picture: $(FLOW_OUT)/placed.png"
+	$(call PICTURE,density,$(FLOW_OUT)/placed.def,$(FLOW_OUT)/placed.png)
+
+picture-congestion: $(FLOW_OUT)/global_route.odb
+	$(call PICTURE,congestion,$(FLOW_OUT)/global_route.def,$(FLOW_OUT)/congestion.png)
+
+picture-final: $(FLOW_OUT)/final.odb
+	$(call PICTURE,layout,$(FLOW_OUT)/final.def,$(FLOW_OUT)/layout.png)
 
 # Four-state reset simulation, from X and from random two-state starts
 CHECKS_OUT := $(BUILD_DIR)/checks
@@ -201,7 +222,7 @@ reset-xcheck-bad:
 
 # Scan shift through every chain of the routed netlist
 SCAN_LAYOUT ?= $(FLOW_OUT)/final.def
-SCAN_CHAINS ?= $(FLOW_OUT)/scan_chains.txt
+SCAN_CHAINS ?= $(FLOW_OUT)/scan_chains_cts.txt
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(OUTLINE_LEFS)
 WRITE_NETLIST = @test -f $(1) || { echo "$(3): FAIL missing input $(1)"; exit 1; }; \
                 mkdir -p $(dir $(2)); \
@@ -238,7 +259,7 @@ scan-shift-bad:
 # buffers at each stage of the flow
 CLOCK_LAYOUT ?= $(FLOW_OUT)/final.def
 CLOCK_STAGES ?= place=$(RESULTS_DIR)/3_place.odb cts=$(RESULTS_DIR)/4_1_cts.odb grt=$(RESULTS_DIR)/5_1_grt.odb \
-                route=$(RESULTS_DIR)/5_2_route.odb final=$(CLOCK_LAYOUT)
+                route=$(RESULTS_DIR)/5_2_route.odb eco=$(FLOW_OUT)/eco.odb final=$(CLOCK_LAYOUT)
 # Routed layouts are timed with their extracted parasitics, the hand-off views' SPEF of each corner
 CLOCK_SPEFS ?= SS=$(BUILD_DIR)/views/$(DESIGN_NAME)_ss.spef TT=$(BUILD_DIR)/views/$(DESIGN_NAME)_tt.spef FF=$(BUILD_DIR)/views/$(DESIGN_NAME)_ff.spef
 corner_libs = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_$(1)_nldm_2*.lib*) \

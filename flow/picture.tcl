@@ -1,4 +1,4 @@
-# Placed layout picture
+# Layout picture
 
 # Read the views and the layout
 set lef_dir $::env(PLATFORM_DIR)/lef
@@ -26,10 +26,16 @@ proc save_picture {} {
   gui::set_display_controls "Misc/Instances/Pins" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  gui::set_display_controls "Heat Maps/Placement Density" visible true
-  gui::set_heatmap Placement GridX 4
-  gui::set_heatmap Placement GridY 4
-  gui::set_heatmap Placement rebuild
+  if {$::env(PICTURE_MODE) eq "congestion"} {
+    set category [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] "Global route overflow" $::env(CONGESTION_REPORT)]
+    gui::select_marker_category $category
+  }
+  if {$::env(PICTURE_MODE) eq "density"} {
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+    gui::set_heatmap Placement GridX 4
+    gui::set_heatmap Placement GridY 4
+    gui::set_heatmap Placement rebuild
+  }
   save_image -resolution 0.5 $::env(IMAGE_FILE)
 }
 gui::show save_picture false
