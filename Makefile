@@ -199,8 +199,11 @@ picture: $(FLOW_OUT)/placed.odb
 picture-congestion: $(FLOW_OUT)/global_route.odb
 	$(call PICTURE,congestion,$(FLOW_OUT)/global_route.def,$(FLOW_OUT)/congestion.png)
 
+# The final layout is drawn at 0.12 um a pixel, so that the cell rows show, and kept small
 picture-final: $(FLOW_OUT)/final.odb
-	$(call PICTURE,layout,$(FLOW_OUT)/final.def,$(FLOW_OUT)/layout.png)
+	$(call PICTURE,layout,$(FLOW_OUT)/final.def,$(FLOW_OUT)/layout_full.png)
+	convert $(FLOW_OUT)/layout_full.png -resize 760x -colors 64 PNG8:$(FLOW_OUT)/layout.png
+	@echo "picture: $(FLOW_OUT)/layout.png"
 
 # Four-state reset simulation, from X and from random two-state starts
 CHECKS_OUT := $(BUILD_DIR)/checks

@@ -30,12 +30,18 @@ proc save_picture {} {
     set category [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] "Global route overflow" $::env(CONGESTION_REPORT)]
     gui::select_marker_category $category
   }
+  set resolution 0.5
+  if {$::env(PICTURE_MODE) eq "layout"} {
+    gui::set_display_controls "Layers/M1" visible true
+    gui::set_display_controls "Layers/M2" visible true
+    set resolution 0.12
+  }
   if {$::env(PICTURE_MODE) eq "density"} {
     gui::set_display_controls "Heat Maps/Placement Density" visible true
     gui::set_heatmap Placement GridX 4
     gui::set_heatmap Placement GridY 4
     gui::set_heatmap Placement rebuild
   }
-  save_image -resolution 0.5 $::env(IMAGE_FILE)
+  save_image -resolution $resolution $::env(IMAGE_FILE)
 }
 gui::show save_picture false
