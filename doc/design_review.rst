@@ -151,7 +151,10 @@ run or flow run that shows the fix working. Where a run has not met the fix yet,
      - The specification states that the outcome is free word by word within
        48 cycles after an error in frame row 2 or 3, and that a frame ending
        at an error writes word 0 back with column 0 as it was read.
-     - Not covered by the bench (listed as open in the README).
+     - Bench run `overlap_rows`: 14 frame starts 0 to 40 cycles after errors
+       in frame rows 2 and 3, each with one racing word of the top overlap
+       set; the bench accepts either order, and the RTL gives the older word
+       in 4 of them.
    * - R14
      - high
      - Frame rows 0 and 129 were corrected with the statistics of own rows 0
