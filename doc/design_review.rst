@@ -167,8 +167,9 @@ run or flow run that shows the fix working. Where a run has not met the fix yet,
      - The block keeps an offset and a variance of their own for every pixel
        of both overlap rows, in registers, and updates them from the two frame
        rows of each overlap pixel's window that the sector reads. The line
-       buffers' spare words were not used, because their free access slots
-       depend on the parity of the row gaps.
+       buffers' spare words were not used, because frame row 2 leaves 16
+       free slots for the top set's 32 accesses (specification, Line-buffer
+       access slots).
      - Bench run `overlap_rows`, which fails on the RTL without the fix (the
        residuals of 30 at own row 127, column 11, and own row 0, column 21,
        are lost).

@@ -384,11 +384,11 @@ At the macro pins the schedule comes down to three rules:
 The overlap statistics are held in registers, 2 rows of 16 words of 192 bits,
 each word holding 8 pixels of offset and variance in the layout of the
 statistics word without its count. They are not kept in spare line-buffer
-words, because the free access slots of the line buffers depend on the parity
-of the row gaps, and the update would need a second read in rows where a
-macro has one free slot in two cycles. Each word loads through a clock gate of
-its own, and column 0 of word 0 through another, because it is decided after
-the rest of its row. The clearing sweep loads zeros into every word.
+words, because frame row 2 leaves 16 free line-buffer slots for the 32
+accesses of the top set's update (see Line-buffer access slots). Each word
+loads through a clock gate of its own, and column 0 of word 0 through another,
+because it is decided after the rest of its row. The clearing sweep loads
+zeros into every word.
 
 An even beat of frame row 0 or 129 reads its word in the input stage, and the
 registered word joins the bank select in front of the correction register in
@@ -410,6 +410,172 @@ The window of column 0 waits for the west halo. The data that its window and
 write-back need (the word's 208 bits and columns 0 and 1 of the three rows) is
 held in registers as it passes, and is not read again from the line buffer,
 whose slot the next frame may already be using.
+
+Line-buffer access slots
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each line buffer is a single-port macro and takes one access a cycle. The
+line-buffer stage lies seven stages after the input register. When an even
+beat of frame rows 2 to 129 reaches it, the word of the row above and the
+word of the row two above are read, one from each macro. In the next cycle,
+while the odd beat of the same word is at that stage, the word of frame rows
+0 to 128 is written. The 32 beats of a row are consecutive, so the table
+below holds for every word, whatever the idle cycles between rows.
+
+Below, macro A holds the even frame rows of the frame and macro B the odd
+ones. A complete frame stores 129 rows (0 to 128), so the next frame's row 0
+goes to the macro of row 127, and A and B change places at every frame
+boundary. A frame that ends at an error stores fewer rows, and the next
+frame's A is then set by the parity of that count.
+
+.. list-table:: Line-buffer slots of one word, by the frame row at the line-buffer stage
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Frame row
+     - Even beat, A
+     - Even beat, B
+     - Odd beat, A
+     - Odd beat, B
+     - Free slots
+   * - 0
+     - free
+     - free
+     - write row 0
+     - free
+     - 3
+   * - 1
+     - free
+     - free
+     - free
+     - write row 1
+     - 3
+   * - 2
+     - read row 0
+     - read row 1
+     - write row 2
+     - free
+     - 1, in B
+   * - 3 to 126
+     - read the even row
+     - read the odd row
+     - write if the row is even
+     - write if the row is odd
+     - 1, in the other macro
+   * - 127
+     - read row 126
+     - read row 125
+     - free
+     - write row 127
+     - 1, in A
+   * - 128
+     - read row 126
+     - read row 127
+     - write row 128
+     - free
+     - 1, in B
+   * - 129
+     - read row 128
+     - read row 127
+     - free
+     - free
+     - 2
+   * - idle cycle
+     - free
+     - free
+     -
+     -
+     - 2 a cycle
+
+The overlap sets would need the following accesses if they were kept in the
+spare words (32 to 63) of the line buffers, made at the cycles at which the
+RTL makes them in its registers. The correction reads come from the input
+stage, seven cycles before their beat reaches the line-buffer stage, so the
+first four words of each set fall into the row before, or into the idle
+cycles after it. With g idle cycles before frame row 0 or 129, word w lands on
+beat 25 + 2w + g of the row before, or in the idle cycles when that is 32 or
+more.
+
+.. list-table:: Overlap-set accesses against the slots
+   :header-rows: 1
+   :widths: 34 38 28
+
+   * - Access
+     - Cycle at the line-buffer stage
+     - Free macros there
+   * - Top correction read, words 4 to 15
+     - odd beat 2w - 7 of frame row 0
+     - the one not written
+   * - Top correction read, words 0 to 3
+     - beat 25 + 2w + g of frame row 129 of the frame before
+     - both on an odd beat or idle cycle, none on an even beat
+   * - Top update read
+     - even beat 2w of frame row 2
+     - none
+   * - Top write-back, words 1 to 12
+     - even beat 2w + 6 of frame row 2
+     - none
+   * - Top write-back, words 13 to 15 and word 0
+     - idle cycles after frame row 2, or frame row 3
+     - both if idle, A on an odd beat, none on an even beat
+   * - Bottom correction read, words 4 to 15
+     - odd beat 2w - 7 of frame row 129
+     - both
+   * - Bottom correction read, words 0 to 3
+     - beat 25 + 2w + g of frame row 128
+     - B on an odd beat, both if idle, none on an even beat
+   * - Bottom update read
+     - even beat 2w of frame row 129
+     - none
+   * - Bottom write-back, words 1 to 12
+     - even beat 2w + 6 of frame row 129
+     - none
+   * - Bottom write-back, words 13 to 15 and word 0
+     - idle cycles after frame row 129, or the next frame's row 0
+     - at least one
+
+The update reads and write-backs can move by one cycle onto an odd beat, with
+a register to hold the word, where B (top) or both macros (bottom) are free.
+A correction read cannot move earlier, because its beat has only just
+arrived.
+
+A correction read therefore finds both macros busy only after an odd gap:
+words 0 to 2 for g = 1, words 0 and 1 for g = 3 and word 0 for g = 5, both
+before frame row 129 and before the next frame's row 0. After a frame that
+ended at an error, the cases before frame row 0 shift with the row and beat
+at which it ended. A register of 192 bits that takes the word one cycle late
+would cover them.
+
+The top set does not fit for any gap. Frame row 2 decides the whole set:
+16 update reads and 16 write-backs, which the missing write mask forces to
+whole words, so word 0 waits for its column 0. In frame row 2 macro A is busy
+in every cycle and macro B has 16 free slots, one in each odd cycle, and
+frame row 3 may follow with no idle cycle. Reading one macro and writing the
+other in alternate frames does not help, because A has no free slot at all.
+To fit, either the reads would move into frame row 1, where A is free in every
+cycle, or the write-backs into frame row 3, where A is free in the odd
+cycles. Each word would then wait one row time, so 16 words of 192 bits
+(3,072 flops) would be held, as many as the top set itself. The overlap
+statistics therefore stay in registers.
+
+The bottom set alone meets 32 free slots in frame row 129, in the odd cycles
+of both macros, with 12 correction reads, 16 update reads and 12 write-backs.
+It fits only if the update takes each word from its correction read through a
+buffer of four words (768 flops), with a 96-bit register that moves each
+write-back to an odd cycle, 168 bits that hold word 0 for its column 0 and a
+192-bit register for the late correction reads, about 1,200 flops in all (an
+estimate). Words 0 to 3 must also lie in macro B of the frame that reads them,
+because with an even gap they are read on the odd beats of frame row 128,
+where A is written. A frame that ends at an error moves A and B by the parity
+of its stored rows, so a word written in one frame can be in the wrong macro
+for the next. The bottom set is therefore kept in registers too.
+
+The table was checked against the RTL by logging both macros' enables in
+the twelve runs of the top-level bench. They hold idle gaps of 0 to 4 cycles
+and longer ones, of both parities, before frame rows 1, 2, 127, 128 and 129,
+and gaps of 0, 1, 2 and over 40 cycles between complete frames. Every cycle
+matched the table, and the correction reads that met two busy macros were
+exactly those listed above for g = 1 and g = 3. No run has g = 5.
 
 Event FIFO depth
 ~~~~~~~~~~~~~~~~
@@ -570,6 +736,16 @@ the outline was kept, because the chip's array is planned on it. The
 netlist with scan flops now has 10,958 um2 of standard cells, so the
 floorplan starts at (10,958 + 25,456) / 61,076 = 59.6% of the L instead of
 53%. This miss is listed as open.
+
+Reaching 53% needs at most 6,914 um2 of standard cells, 4,044 um2 less. The
+overlap statistics take about 3,100 um2 with scan flops (6,529 flops and
+their read multiplexers in `overlap_store`, by a synthesis that keeps the
+hierarchy), and their update lanes another 580 um2. Dropping the correction
+lanes' copies of the gains and tau would save 460 um2 (58.9%), and the event
+FIFO at its smallest accepted depth of 16 words another 854 um2 (57.5%). None
+of the reductions measured in run 012 reaches 53% while the overlap
+statistics stay in registers, and the line buffers cannot hold them (see
+Line-buffer access slots).
 
 The sizes sit on the placement grid (0.054 um in x, one 0.270 um row in y).
 Two bank rows of 84 um leave a band of 65 um between them for the datapath
