@@ -24,8 +24,8 @@ puts "$prefix parasitics $parasitics"
 # Give the worst setup and hold slack at each SRAM's data, address and enable pins, with the mode's derates
 foreach sram [get_cells -filter "ref_name =~ fakeram*" *] {
   set inputs [get_pins -of_objects $sram -filter "direction == input && name != clk"]
-  set setup [get_property [lindex [get_timing_paths -to $inputs -path_delay max -group_path_count 1] 0] slack]
-  set hold [get_property [lindex [get_timing_paths -to $inputs -path_delay min -group_path_count 1] 0] slack]
+  set setup [get_property [lindex [find_timing_paths -to $inputs -path_delay max -group_path_count 1] 0] slack]
+  set hold [get_property [lindex [find_timing_paths -to $inputs -path_delay min -group_path_count 1] 0] slack]
   if {$setup eq "" || $hold eq ""} {
     puts "$prefix error SRAM [get_full_name $sram] has no timed input path"
     continue
