@@ -259,12 +259,13 @@ foreach {edge inputs outputs} {west halo_w_in halo_w_out east halo_e_in halo_e_o
   hang_on_tree "${edge}_port" $iterms clk [dict get $mean_arrival clk] $reach $::env(CTS_FEEDER_SPACING)
 }
 
-# Give the registers that feed each group of SRAMs leaves of their own under one driver
+# Give the registers that feed each group of SRAMs leaves of their own
 # The banks share their address and write-data registers, and each line buffer has its own. Leaves of
 # the general tree spread these registers by 25 to 30 ps, wider than the SRAM lead window, so they get
-# clusters of at most CTS_SRAM_LEAF_SIZE flops by location, each with a leaf buffer at its centre, all
-# driven from one buffer that is tuned to the mean register arrival. A clock gate above some of them
-# gets a buffer of its own, tuned so that the group's registers behind it arrive at the mean.
+# clusters of at most CTS_SRAM_LEAF_SIZE flops by location, each with a leaf buffer at its centre that
+# is tuned to the mean register arrival. One driver for all the leaves of a group left them 30 ps apart
+# after routing, by the wires from the driver. A clock gate above some of them gets a buffer of its
+# own, tuned so that the group's registers behind it arrive at the mean.
 proc split_by_location {iterms size} {
   if {[llength $iterms] <= $size} {
     return [list $iterms]
@@ -344,29 +345,12 @@ dict for {registers srams} $sram_groups {
     incr group_index
     continue
   }
-  set old_nets [lsort -unique [lmap iterm $iterms {$iterm getNet}]]
-  set leaf_inputs {}
   set leaf_index 0
   foreach cluster [split_by_location $iterms $::env(CTS_SRAM_LEAF_SIZE)] {
-    set xs [lmap iterm $cluster {[$iterm getBBox] xMin}]
-    set ys [lmap iterm $cluster {[$iterm getBBox] yMin}]
-    set leaf [odb::dbInst_create $block $leaf_master "sram_group_${group_index}_leaf_$leaf_index"]
-    $leaf setLocation [expr {round([mean_of $xs])}] [expr {round([mean_of $ys])}]
-    $leaf setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "sram_group_${group_index}_leaf_${leaf_index}_clock"]
-    $net setSigType CLOCK
-    [$leaf findITerm Y] connect $net
-    foreach iterm $cluster {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    lappend leaf_inputs [$leaf findITerm A]
+    hang_on_tree "sram_group_${group_index}_leaf_$leaf_index" $cluster clk [dict get $mean_arrival clk] $reach $::env(CTS_FEEDER_SPACING)
     incr leaf_index
   }
-  remove_idle_buffers $old_nets
   puts "clock tree: SRAM group $group_index has its [llength $iterms] free registers on $leaf_index leaves of its own"
-  set measured [lmap iterm $iterms {sta::db_to_sta_pin $iterm}]
-  hang_on_tree "sram_group_$group_index" $leaf_inputs clk [dict get $mean_arrival clk] $reach $::env(CTS_FEEDER_SPACING) $measured
   incr group_index
 }
 estimate_parasitics -placement
