@@ -93,11 +93,14 @@ foreach west $west_pins east $east_pins {
   incr position $halo_pitch
 }
 
-# Place the pixel input on the two inner edges of the notch, closest to the corner
+# Place the pixel input on the two inner edges of the notch, near the corner
+# The pins start PIXEL_PIN_CORNER_CLEARANCE from the corner, where the wires of both edges turn into the
+# band and global routing overflowed with the first pins one pitch from it.
 set pixel_pitch [expr {round($::env(PIXEL_PIN_PITCH) * $dbu)}]
+set corner_clearance [expr {round($::env(PIXEL_PIN_CORNER_CLEARANCE) * $dbu)}]
 set top_edge_pins [concat pix_tvalid pix_tuser pix_tlast [bits pix_tdata 24]]
 set side_edge_pins [lrange [bits pix_tdata 48] 24 end]
-set position [expr {$notch_width - $pixel_pitch}]
+set position [expr {$notch_width - $corner_clearance}]
 foreach name $top_edge_pins {
   set position [clear_of_straps $position [expr {-$pixel_pitch}]]
   place_pin $name M5 south $position $notch_height
@@ -105,7 +108,7 @@ foreach name $top_edge_pins {
 }
 
 # The side pins stay below the band between the bank rows, where the line buffers stand at the notch
-set position [expr {min($notch_height, $bank_height) - $pixel_pitch}]
+set position [expr {min($notch_height - $corner_clearance, $bank_height - $pixel_pitch)}]
 foreach name $side_edge_pins {
   place_pin $name M4 west $position $notch_width
   incr position [expr {-$pixel_pitch}]
