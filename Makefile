@@ -166,7 +166,8 @@ final: $(FLOW_OUT)/final.odb
 
 # Feed points of the static drop check, regenerated from the grid's M6 straps and committed
 power-sources: $(FLOW_OUT)/floorplan.odb
-	python3 flow/power_sources.py $(FLOW_OUT)/floorplan.def -o signoff/$(DESIGN_NAME).power.toml
+	python3 flow/power_sources.py $(FLOW_OUT)/floorplan.def --strap-step 1 --stack-pitch 25 \
+	  -o signoff/$(DESIGN_NAME).power.toml
 
 # Checks on the placed design
 early: $(FLOW_OUT)/placed.odb

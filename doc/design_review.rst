@@ -86,10 +86,12 @@ run or flow run that shows the fix working. Where a run has not met the fix yet,
        drops 3 to 4% by itself.
      - The block's share is 1.25%. The chip lays an M8 strap over every
        block M6 strap (VDD and VSS alternating every 5.4 um) with via stacks
-       at most 8 um apart, and the block adds M3 straps between its M5 pairs.
+       at most 24.8 um apart on 13 common columns, and the block adds M3
+       straps between its M5 pairs.
      - Sign-off `ir` with sources only at the via stacks (run 006: 2.68% and
        2.79% with feeds on every second M6 strap pair; run 010: 0.78% and
-       0.73% on the grid now built).
+       0.73% on the grid now built; run 013: 0.87% and 0.92% with the
+       sparser stacks).
    * - R8
      - high
      - Halo and scan ports with a single 0.5 ns delay let each copy assume

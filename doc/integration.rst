@@ -79,10 +79,12 @@ Power
 
 The block's supply pins are its M6 straps, 0.416 um wide. VDD and VSS
 straps alternate every 5.4 um over the whole height of the block, so each net
-has a strap every 10.8 um. Each strap runs the full width of the part above
-the notch, or of the east leg beside it. The chip feeds the block only from
-above, through via stacks onto these straps, and the block's drop is signed
-off with its current entering at those stacks alone. The chip must provide:
+has a strap every 10.8 um, 22 in all. The 13 straps of each net above the
+notch run the full width of the block, and the 9 beside the notch run the
+width of the east leg (x = 106.272 to 304.128 um). The chip feeds the block
+only from above, through via stacks from its M8 straps onto these straps,
+and the block's drop is signed off with its current entering at those stacks
+alone. The chip must provide:
 
 .. list-table::
    :header-rows: 1
@@ -94,19 +96,75 @@ off with its current entering at those stacks alone. The chip must provide:
      - One over every block M6 strap, on the same net: VSS centred at
        y = 0.513 + 10.8k um and VDD at y = 5.913 + 10.8k um from the block's
        origin, for k = 0 to 21
-   * - Via stacks, M6 to M8
-     - Along every M6 strap, at most 8 um apart and at most 4 um from each
-       end of the strap
+   * - Via stacks, M8 to M6
+     - One on every M6 strap at each of the 13 columns that the strap
+       crosses: x = 10.640, 31.888, 53.136, 74.384 and 95.632 um (above the
+       notch only), and 118.608, 143.376, 168.080, 192.848, 217.552,
+       242.320, 267.024 and 291.792 um. That is 241 stacks a net, at most
+       24.8 um apart along a strap
+   * - Stack landing on M7
+     - 0.288 um wide, centred on the M7 track at the column, and no longer
+       than the M6 strap is wide
    * - M7 over the block
-     - The stacks' landings only. Signals of the chip may use M7 elsewhere
+     - The landings only. Signals of the chip may use all other M7 tracks
        over the block
    * - Drop from the bumps to the stacks
      - At most 1.25% of the supply on each rail
 
 The static drop limit of 2.5% of the supply per rail is shared because the
 drops add. The block is signed off at 1.25%, from the via stacks down, and
-the chip's grid takes the other 1.25%. A sparser feed than the table asks
-for is not covered by the block's sign-off.
+the chip's grid takes the other 1.25%. The block holds its own drop to at
+most 1.0% with the feed above, which leaves 0.25% (1.75 mV at 0.7 V) for
+changes that the sign-off power does not yet show. The SRAM power in the
+analysis is the specification's estimate (3 mW a bank, 1 mW a line buffer),
+and the worst points lie in the rows beside the macro edges and along the
+notch, where the clock and SRAM feeder buffers that later ECOs move or add
+are placed. A sparser feed than the table asks for is not covered by the
+block's sign-off.
+
+.. list-table:: Static drop with the required feed (typical corner, 0.7 V)
+   :header-rows: 1
+
+   * - Rail
+     - Drop
+     - Worst point
+   * - VDD
+     - 0.871% (6.10 mV)
+     - Row above the notch, x = 89.7 um, y = 95.9 um
+   * - VSS
+     - 0.921% (6.45 mV)
+     - West end of a row in the corridor under line buffer 1, x = 173.7 um,
+       y = 82.6 um
+
+M7 runs north to south on a 64 nm pitch, with tracks at x = 0.016 + 0.064n
+um, 4,752 across a copy. A stack needs no M7 enclosure at its cuts. The
+kit's M6 to M7 power via for a 0.288 um wire uses bar cuts of 288 x 32 nm
+with no enclosure on either metal, and its M7 to M8 via leaves the M7
+enclosure at 0, because only M8 encloses the cut (by 11 nm on two sides). An
+M7 wire of minimum width (32 nm) must keep 72 nm from a wire wider than
+32 nm. A landing centred on a track therefore closes that track and the
+three on each side. The same columns serve both nets and every strap, so the
+landings of a copy stand on few tracks:
+
+.. list-table:: M7 tracks taken by the feed, per copy
+   :header-rows: 1
+
+   * - Feed
+     - Stacks
+     - Columns
+     - M7 tracks
+   * - Required feed
+     - 482
+     - 13
+     - 91 of 4,752 (1.9%)
+   * - Previous feed (every strap, stacks at most 8 um apart, placed per strap)
+     - 1,464
+     - 64
+     - 448 of 4,752 (9.4%)
+
+Each column closes its 7 tracks only over the landings, which are 0.416 um
+long and 5.4 um apart, but a chip route that crosses the whole copy on M7
+cannot use them. A landing placed off the track grid closes 8 tracks.
 
 Clocks and resets
 -----------------

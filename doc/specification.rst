@@ -778,9 +778,11 @@ core, and M5 straps over each SRAM that join its M4 supply pins:
        cuts at 78 x 80 nm pitch
 
 The block pins are the M6 straps. The chip lays an M8 strap over every one of
-them and lands it through via stacks at most 8 um apart, as the integration
-notes state. Each net then has an M6 strap every 10.8 um, and a stack at most
-4 um along it from any point.
+them and lands it through via stacks at most 24.8 um apart, on 13 columns
+common to every strap, as the integration notes state. Each net then has an
+M6 strap every 10.8 um, and a stack at most 12.4 um along it from any point.
+The columns keep the stacks' M7 landings on 91 of the 4,752 M7 tracks over a
+copy.
 
 The core M5 straps keep the pitch, width and offset that the north and notch
 pins are placed around. The next M5 width that the technology allows above

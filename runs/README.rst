@@ -106,3 +106,11 @@ unless the record says otherwise; before the clock tree they use ideal clocks.
      - 60 tracks
      - 0
      - SIGNOFF PASS, 27 passed; clock report open; 82,681 cells
+   * - `013-feed`
+     - sign-off `ir` alone on a routed layout, six feed patterns
+     -
+     -
+     -
+     -
+     -
+     - drop 0.871% / 0.921% with stacks on 13 columns (91 M7 tracks)
