@@ -67,6 +67,32 @@ Keep the clock skew between abutted copies within the halo budget. Because
 each copy repairs hold at its own halo and scan pins against a minimum delay
 of 0, an abutted pair meets hold without chip-level buffers.
 
+Hand-off views
+--------------
+
+You receive the GDS, the LEF abstract, the routed netlist, Liberty models and
+SPEF at SS, TT and FF, constraints for each mode at each corner, and a pin
+order file that gives every signal pin's edge, order, direction and offset.
+
+The abstract gives the bounding box as ``SIZE`` and the L as a polygon on the
+``OVERLAP`` layer. The ASAP7 technology LEF has no such layer, so add one to
+your copy before you read the abstract::
+
+    LAYER OVERLAP
+      TYPE OVERLAP ;
+    END OVERLAP
+
+Without it OpenROAD drops the polygon with warning ODB-0176 and treats the
+whole bounding box as the block. With it, OpenROAD's detailed placer accepts
+cells in the notch. Its ``cut_rows`` still removes every row under the
+bounding box, so create the rows of the notch again after you cut them.
+
+The Liberty models hold the functional mode only. To time the block in scan
+shift, or to time it alone, read the routed netlist with the SPEF and the
+constraints of the same corner. The port delays in those constraints already
+hold the block's clock arrival at that corner, as each file's header explains,
+so they are correct only with propagated clocks on the routed tree.
+
 Notch
 -----
 

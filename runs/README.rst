@@ -106,6 +106,14 @@ unless the record says otherwise; before the clock tree they use ideal clocks.
      - 60 tracks
      - 0
      - SIGNOFF PASS, 27 passed; clock report open; 82,681 cells
+   * - `012-area`
+     - synthesis and floorplan, three attempts on the area
+     -
+     -
+     -
+     -
+     -
+     - 59.6% starting utilization kept; 58.9% and 57.5% in trials not merged
    * - `013-feed`
      - sign-off `ir` alone on a routed layout, six feed patterns
      -
@@ -114,3 +122,19 @@ unless the record says otherwise; before the clock tree they use ideal clocks.
      -
      -
      - drop 0.871% / 0.921% with stacks on 13 columns (91 M7 tracks)
+   * - `014-closure`
+     - tree and global route of nine experiments, six routed
+     - see record
+     -
+     - see record
+     - 60 to 2 tracks
+     - 0
+     - hold buffers 18,522 to 7,650; skew at SS 78.4 to 54.8 ps
+   * - `015-handoff-views`
+     - hand-off views of the routed database
+     -
+     -
+     -
+     -
+     -
+     - port slacks of the hand-off SDC within 0.05 ps of the sign-off constraints
