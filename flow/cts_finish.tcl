@@ -337,7 +337,7 @@ dict for {registers srams} $sram_groups {
     }
     lappend hung_gates $gate_name
     set gate [$block findInst $gate_name]
-    set name "sram_gate_[llength $hung_gates]"
+    set name "sram_group_${group_index}_gate_[llength $hung_gates]"
     hang_on_tree $name [list [$gate findITerm CLK]] clk [dict get $mean_arrival clk] $reach $::env(CTS_FEEDER_SPACING) $pins
   }
   puts "clock tree: SRAM group $group_index ([llength $srams] SRAMs) has [llength $iterms] input registers on the free tree and [dict size $gates] clock gates"

@@ -27,57 +27,152 @@ set rules $::env(RCX_RULES)
 extract_parasitics -for_timing -ext_model_file $rules
 report_corners "routed"
 
+# Find the registers that a clock net reaches, through buffers and clock gates
+proc clocked_registers {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match SDF* [$master getName]]} {
+        lappend pins [sta::db_to_sta_pin $iterm]
+      } elseif {[regexp {^(BUF|ICG)} [$master getName]]} {
+        lappend nets [[[$iterm getInst] findITerm [expr {[string match ICG* [$master getName]] ? "GCLK" : "Y"}]] getNet]
+      }
+    }
+  }
+  return $pins
+}
+
+# Size each leaf of the SRAM input registers for the mean arrival of its group on the routed tree
+# The leaves were tuned on placement estimates, and after routing the banks' registers still spread by
+# about 24 ps. The registers behind a tuned clock gate count with their gate's buffer. The nets of the
+# leaves that changed are returned.
+proc size_leaves {sizes} {
+  set changed {}
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(sram_group_\d+)_.*_buffer$} [$inst getName] -> group]} {
+      dict lappend leaves $group [list $inst [clocked_registers [[$inst findITerm Y] getNet]]]
+    }
+  }
+  dict for {group members} $leaves {
+    set all_pins [concat {*}[lmap member $members {lindex $member 1}]]
+    set target [mean_of [lmap pin $all_pins {clock_arrival $pin slow}]]
+    set errors {}
+    foreach member $members {
+      lassign $member driver pins
+      set old_master [$driver getMaster]
+      set best {}
+      foreach master [concat [list $old_master] $sizes] {
+        $driver swapMaster $master
+        set error [expr {abs([mean_of [lmap pin $pins {clock_arrival $pin slow}]] - $target)}]
+        if {![llength $best] || $error < [lindex $best 1] - 0.5} {
+          set best [list $master $error]
+        }
+      }
+      $driver swapMaster [lindex $best 0]
+      if {[lindex $best 0] ne $old_master} {
+        lappend changed [[$driver findITerm A] getNet] [[$driver findITerm Y] getNet]
+      }
+      lappend errors [lindex $best 1]
+    }
+    puts [format "eco: %s leaves within %.1f ps of their mean arrival %.1f ps" $group [tcl::mathfunc::max {*}$errors] $target]
+  }
+  return $changed
+}
+
 # Size each SRAM's clock buffer for the lead on the routed tree
 # The tree aimed the lead from placement estimates and one trial global route, and the routed mean
-# misses it by up to 15 ps. A size of the SRAM's own buffer moves its clock by a few picoseconds, on the
-# wires that it drives now; the sizes that change are placed and routed again below.
-set lead $::env(CTS_SRAM_LEAD)
-set sizes [lmap size $::env(ECO_SRAM_BUFFERS) {[ord::get_db] findMaster $size}]
-set resized_nets {}
-foreach sram [get_cells -filter "ref_name =~ fakeram*" *] {
-  set clock_pin [get_pins -of_objects $sram -filter "name == clk"]
-  set registers [sram_input_registers $sram]
-  set register_arrival [mean_of [lmap pin $registers {clock_arrival $pin slow}]]
-  set clock_net [[sta::sta_to_db_pin $clock_pin] getNet]
-  set driver NULL
-  foreach iterm [$clock_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+# misses it by up to 15 ps. The lead is set on the middle of the range of the SRAM's registers, so that
+# the first and the last of them fall inside the window alike. A size of the SRAM's own buffer moves its
+# clock by a few picoseconds; where no size brings an SRAM that comes late near enough, the last feeder
+# of its chain is taken out, which the next pass sizes on the wires as routed then.
+proc size_srams {sizes lead remove_feeders} {
+  set block [ord::get_db_block]
+  set changed {}
+  foreach sram [get_cells -filter "ref_name =~ fakeram*" *] {
+    set clock_pin [get_pins -of_objects $sram -filter "name == clk"]
+    set arrivals [lmap pin [sram_input_registers $sram] {clock_arrival $pin slow}]
+    set register_arrival [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+    set clock_net [[sta::sta_to_db_pin $clock_pin] getNet]
+    set driver NULL
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
-  }
-  if {$driver eq "NULL" || ![string match *_buffer [$driver getName]]} {
-    error "eco: [get_full_name $sram] has no clock buffer of its own"
-  }
-  set old_master [$driver getMaster]
-  set before [expr {$register_arrival - [clock_arrival $clock_pin slow]}]
-  set best [list $old_master [expr {abs($before - $lead)}] $before]
-  foreach master $sizes {
-    $driver swapMaster $master
-    set routed_lead [expr {$register_arrival - [clock_arrival $clock_pin slow]}]
-    if {abs($routed_lead - $lead) < [lindex $best 1] - 0.5} {
-      set best [list $master [expr {abs($routed_lead - $lead)}] $routed_lead]
+    if {$driver eq "NULL" || ![string match *_buffer [$driver getName]]} {
+      error "eco: [get_full_name $sram] has no clock buffer of its own"
     }
+    set old_master [$driver getMaster]
+    set before [expr {$register_arrival - [clock_arrival $clock_pin slow]}]
+    set best [list $old_master [expr {abs($before - $lead)}] $before]
+    foreach master $sizes {
+      $driver swapMaster $master
+      set routed_lead [expr {$register_arrival - [clock_arrival $clock_pin slow]}]
+      if {abs($routed_lead - $lead) < [lindex $best 1] - 0.5} {
+        set best [list $master [expr {abs($routed_lead - $lead)}] $routed_lead]
+      }
+    }
+    $driver swapMaster [lindex $best 0]
+    set input_net [[$driver findITerm A] getNet]
+    set action "with [[lindex $best 0] getName]"
+
+    # Take out the last feeder where the SRAM still comes more than 3 ps late
+    set feeder NULL
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set feeder [$iterm getInst]
+      }
+    }
+    if {$remove_feeders && [lindex $best 2] < $lead - 3.0 && $feeder ne "NULL" && [string match *_feeder_* [$feeder getName]]} {
+      set feed_net [[$feeder findITerm A] getNet]
+      [$driver findITerm A] disconnect
+      [$driver findITerm A] connect $feed_net
+      set action "$action, feeder [$feeder getName] taken out"
+      odb::dbInst_destroy $feeder
+      odb::dbNet_destroy $input_net
+      lappend changed $feed_net $clock_net
+    } elseif {[lindex $best 0] ne $old_master} {
+      lappend changed $input_net $clock_net
+    }
+    puts [format "eco: %s lead %.1f ps, %.1f ps %s" [get_full_name $sram] $before [lindex $best 2] $action]
   }
-  $driver swapMaster [lindex $best 0]
-  if {[lindex $best 0] ne $old_master} {
-    lappend resized_nets [[$driver findITerm A] getNet] $clock_net
-  }
-  puts [format "eco: %s lead %.1f ps, %.1f ps with %s" [get_full_name $sram] $before [lindex $best 2] [[lindex $best 0] getName]]
+  return $changed
 }
-if {[llength $resized_nets]} {
+
+# Take the wires off nets whose pins changed or moved, for the next routing
+proc clear_wires {nets} {
+  if {![llength $nets]} {
+    return
+  }
   detailed_placement
-  foreach net $resized_nets {
+  foreach net [lsort -unique $nets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
 }
 
+set sizes [lmap size $::env(ECO_SRAM_BUFFERS) {[ord::get_db] findMaster $size}]
+set lead $::env(CTS_SRAM_LEAD)
+set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0]
+clear_wires [concat [size_leaves $sizes] [size_srams $sizes $lead 1]]
+
 # Repair hold to the margin, then setup and the limits, on extracted wires
 # Each round routes its changes and extracts again, and a round that loses is undone.
-repair_routed_timing -hold_margin $hold_margin -setup_margin 0 \
-  -extract_args [list -ext_model_file $rules] \
-  -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0]
+repair_routed_timing -hold_margin $hold_margin -setup_margin 0 -extract_args [list -ext_model_file $rules] -route_args $route_args
+
+# Size the leaves and SRAM buffers again on the wires as routed now, and repair once more
+extract_parasitics -for_timing -ext_model_file $rules
+clear_wires [concat [size_leaves $sizes] [size_srams $sizes $lead 0]]
+repair_routed_timing -hold_margin $hold_margin -setup_margin 0 -extract_args [list -ext_model_file $rules] -route_args $route_args
+extract_parasitics -for_timing -ext_model_file $rules
 report_corners "repaired"
 report_hold_buffers "eco"
 
