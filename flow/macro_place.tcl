@@ -112,15 +112,16 @@ puts "macros: [expr {[llength $boxes] / 2}] macros placed"
 
 # Keep the logic out of the mouths of the bank channels
 # Each channel carries the pins of two banks, about 1,100 nets, which turn into the band where it
-# opens. Global routing overflowed by a track or two there with the band packed as elsewhere. The
-# blockages are soft, since the rows' taps stand in them.
+# opens. Global routing overflowed by a track or two on both sides of the band's edge there, with the
+# cells packed as elsewhere. The blockages are soft, since the rows' taps stand in them.
 set mouth_depth [expr {round($::env(CHANNEL_MOUTH_DEPTH) * $dbu)}]
 foreach {left right} {0 1 2 3} {
   set x1 [[[dict get $banks $left] getBBox] xMax]
   set x2 [[[dict get $banks $right] getBBox] xMin]
-  foreach {y1 y2} [list $band_low [expr {$band_low + $mouth_depth}] [expr {$band_high - $mouth_depth}] $band_high] {
+  foreach {y1 y2} [list [expr {$band_low - $mouth_depth}] [expr {$band_low + $mouth_depth}] \
+                        [expr {$band_high - $mouth_depth}] [expr {$band_high + $mouth_depth}]] {
     set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
     $blockage setSoft
   }
 }
-puts "macros: logic kept out of the mouths of the bank channels, $::env(CHANNEL_MOUTH_DEPTH) um deep"
+puts "macros: logic kept out of the mouths of the bank channels, $::env(CHANNEL_MOUTH_DEPTH) um each way"
