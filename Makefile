@@ -146,8 +146,8 @@ route: $(FLOW_OUT)/routed.odb
 # Timing ECO on the routed database: hold to its margin, then setup and limits, routed incrementally
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/routed.odb flow/eco.tcl flow/route.mk flow/clock_arrivals.tcl
 	cp $< $(RESULTS_DIR)/5_route.odb
-	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > $(FLOW_OUT)/eco.log 2>&1 || \
-	  { tail -5 $(FLOW_OUT)/eco.log; exit 1; }
+	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > $(abspath $(FLOW_OUT))/eco.log 2>&1 || \
+	  { tail -5 $(abspath $(FLOW_OUT))/eco.log; exit 1; }
 	grep -E "^eco:" $(FLOW_OUT)/eco.log
 	cp $(RESULTS_DIR)/5_4_eco.odb $@
 	$(call WRITE_DEF,$@,$(FLOW_OUT)/eco.def)

@@ -50,8 +50,9 @@ proc clocked_registers {net} {
 
 # Size each leaf of the SRAM input registers for the mean arrival of its group on the routed tree
 # The leaves were tuned on placement estimates, and after routing the banks' registers still spread by
-# about 24 ps. The registers behind a tuned clock gate count with their gate's buffer. The nets of the
-# leaves that changed are returned.
+# about 24 ps. The registers behind a tuned clock gate count with their gate's buffer. A size that
+# leaves a clock edge slower than ECO_LEAF_SLEW at a register is not taken, because small buffers on
+# 24 registers broke the clock slew limit of 60 ps. The nets of the leaves that changed are returned.
 proc size_leaves {sizes} {
   set changed {}
   set leaves {}
@@ -70,6 +71,10 @@ proc size_leaves {sizes} {
       set best {}
       foreach master [concat [list $old_master] $sizes] {
         $driver swapMaster $master
+        set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
+        if {$master ne $old_master && $slew > $::env(ECO_LEAF_SLEW)} {
+          continue
+        }
         set error [expr {abs([mean_of [lmap pin $pins {clock_arrival $pin slow}]] - $target)}]
         if {![llength $best] || $error < [lindex $best 1] - 0.5} {
           set best [list $master $error]

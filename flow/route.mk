@@ -13,3 +13,5 @@ export ECO_HOLD_MARGIN = 6
 # Sizes that the ECO may give each SRAM's own clock buffer to set its lead
 export ECO_SRAM_BUFFERS = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL \
                           BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+# Slowest clock edge at a register that a resized leaf may give, at the slow corner
+export ECO_LEAF_SLEW = 52
