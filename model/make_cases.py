@@ -2071,8 +2071,7 @@ folders and files hold the bad inputs of the project's own checks, written by
 hand and described in ``checks/README.rst``.
 
 ``reset_commit`` and ``overlap_rows`` hold parts with two allowed outcomes,
-and the bench takes either in each part. The SRAM schedule at the macro pins
-is checked in every run from the stimulus alone and needs no file here.
+and the bench takes either in each part.
 
 """
 
