@@ -123,13 +123,13 @@ unless the record says otherwise; before the clock tree they use ideal clocks.
      -
      - drop 0.871% / 0.921% with stacks on 13 columns (91 M7 tracks)
    * - `014-closure`
-     - tree and global route of nine experiments, six routed
-     - see record
-     -
-     - see record
-     - 60 to 2 tracks
+     - thirteen experiments, seven of them routed
+     - +107.6 (run k)
      - 0
-     - hold buffers 18,522 to 7,650; skew at SS 78.4 to 54.8 ps
+     - +11.4 (run k)
+     - 60 to 1 track
+     - 0
+     - hold buffers 18,522 to 8,270; SRAM leads 19.9 to 41.1 ps (open)
    * - `015-handoff-views`
      - hand-off views of the routed database
      -
@@ -138,3 +138,11 @@ unless the record says otherwise; before the clock tree they use ideal clocks.
      -
      -
      - port slacks of the hand-off SDC within 0.05 ps of the sign-off constraints
+   * - `016-release`
+     - `make signoff` from a clean checkout, release bars
+     - +107.6
+     - 0
+     - +11.4
+     - 1 track
+     - 0
+     - SIGNOFF PASS, 27 passed; SRAM lead and starting utilization open; 71,385 cells
