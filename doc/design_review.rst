@@ -86,12 +86,12 @@ run or flow run that shows the fix working. Where a run has not met the fix yet,
        drops 3 to 4% by itself.
      - The block's share is 1.25%. The chip lays an M8 strap over every
        block M6 strap (VDD and VSS alternating every 5.4 um) with via stacks
-       at most 24.8 um apart on 13 common columns, and the block adds M3
-       straps between its M5 pairs.
+       on 16 columns common to every strap, at most about 25 um apart, and
+       the block adds M3 straps between its M5 pairs.
      - Sign-off `ir` with sources only at the via stacks (run 006: 2.68% and
        2.79% with feeds on every second M6 strap pair; run 010: 0.78% and
        0.73% on the grid now built; run 013: 0.87% and 0.92% with the
-       sparser stacks).
+       sparser stacks; release run 016: 0.57% and 0.77% on its floorplan).
    * - R8
      - high
      - Halo and scan ports with a single 0.5 ns delay let each copy assume
@@ -111,9 +111,11 @@ run or flow run that shows the fix working. Where a run has not met the fix yet,
        inside the 80 ps skew window; their inputs have over 500 ps of setup
        to spare.
      - `make clock-report` (SRAM leads at each corner, hold buffers per
-       stage: 6,918 after the tree, 9,234 in all, almost all on scan-in
-       paths). The leads lie from 8.1 to 51.8 ps over single registers, so
-       the 20 to 40 ps window is not yet met everywhere (open).
+       stage sorted by what they serve). In the release run (run 016) 7 of 10
+       SRAMs lie inside the window over every input register, and banks 0, 5
+       and 6 leave it by 2.5, 1.1 and 1.6 ps (open); 128 hold buffers sit on
+       SRAM inputs, and hold at the SRAM pins is met at FF by 11.4 ps or
+       more.
    * - R10
      - medium
      - Registering every bank and line-buffer bus at both ends costs about
@@ -237,6 +239,8 @@ run or flow run that shows the fix working. Where a run has not met the fix yet,
        corners, left 19 SRAM and corner pairs outside.
      - The window holds at SS, the corner of the timing targets. Hold at FF
        is judged by the sign-off timing check.
-     - Project check `clock-report` on the routed layout. Still open in
-       run 011: the registers that feed one SRAM spread by 23 to 30 ps at
-       SS, wider than the window.
+     - Project check `clock-report` on the routed layout. The registers
+       that feed one SRAM spread by 23 to 30 ps in run 011 and by 16 ps in
+       the release run, after they got leaves of their own and the ECO stage
+       sized them on the routed tree; banks 0, 5 and 6 still leave the
+       window by up to 2.5 ps (open, runs 014 and 016).

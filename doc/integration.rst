@@ -4,79 +4,92 @@ Integration notes
 LAMBARENE-ECP is delivered as a hard macro for ASAP7 that you array sixteen
 times, four copies a row in four rows, abutted east to west, with a routing
 channel between the rows. This page says what the chip must provide around
-each copy. Ports and registers are in the interface guide.
+each copy and how to time it. Ports and registers are in the interface guide.
+The figures come from the release run (run 016) unless a table says
+otherwise.
 
-Abutment
---------
+Abutment and pin order
+----------------------
 
 Copies in a row abut directly. Each copy's east edge meets the west edge of
-the next copy, and the halo and scan pins meet by position:
+the next copy, and the halo and scan pins meet by position. All signal pins
+are M4 stubs on the west and east edges, M5 stubs on the north edge and the
+notch's upper edge, and M4 stubs on the notch's east edge. The pin-order file
+gives every pin's edge, order, direction and offset; the groups are:
 
-.. list-table::
+.. list-table:: West and east edges (offsets in y from the block's origin)
    :header-rows: 1
-   :widths: 50 50
+   :widths: 28 28 22 22
 
-   * - East edge of copy n
-     - West edge of copy n+1
-   * - `halo_e_out[i]`
-     - `halo_w_in[i]`
-   * - `halo_e_in[i]`
-     - `halo_w_out[i]`
-   * - `scan_out[j]`
-     - `scan_in[j]`
+   * - West edge
+     - East edge, same offset
+     - Offsets
+     - Pitch
+   * - `halo_w_in[0:13]`
+     - `halo_e_out[0:13]`
+     - 104.268 to 116.748 um
+     - 0.96 um
+   * - `halo_w_out[0:13]`
+     - `halo_e_in[0:13]`
+     - 117.708 to 130.188 um
+     - 0.96 um
+   * - `scan_in[0:7]`
+     - `scan_out[0:7]`
+     - 131.148 to 137.868 um
+     - 0.96 um
 
-All of these pins lie in the band of the west edge above the notch, at the
-same offsets on both edges. Tie `halo_w_in` of the first copy in a row and
-`halo_e_in` of the last copy to zero. The value reads as a quiet column of
-residual 0.
+So `halo_e_out[i]` of copy n meets `halo_w_in[i]` of copy n+1,
+`halo_e_in[i]` meets `halo_w_out[i]`, and `scan_out[j]` meets `scan_in[j]`.
+All of these pins lie in the band of the west edge above the notch. Tie
+`halo_w_in` of the first copy in a row and `halo_e_in` of the last copy to
+zero; the value reads as a quiet column of residual 0.
 
-The scan chains of a row run through its four copies in series, from
-`scan_in` of the west copy to `scan_out` of the east copy. Drive `scan_in` of
-the west copy and observe `scan_out` of the east copy.
+.. list-table:: Notch and north edges (offsets in x, or in y on the notch's east edge)
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Edge
+     - Pins, west to east or south to north
+     - Offsets
+   * - Notch, upper edge (y = 92.880 um)
+     - `pix_tdata[23:0]`, `pix_tlast`, `pix_tuser`, `pix_tvalid`
+     - 74.604 to 102.444 um, 0.96 um pitch
+   * - Notch, east edge (x = 106.272 um)
+     - `pix_tdata[47:24]`
+     - 60.972 to 83.052 um, 0.96 um pitch
+   * - North edge, APB
+     - `psel`, `penable`, `pwrite`, `paddr`, `pstrb`, `pwdata`, `pready`,
+       `pslverr`, `prdata`
+     - 21.420 to 67.020 um
+   * - North edge, APB clock, resets and scan enable
+     - `presetn`, `pclk`, `rst_n`, `scan_en`
+     - 68.460 to 69.900 um
+   * - North edge, events
+     - `evt_tready`, `evt_tvalid`, `evt_tlast`, `evt_tdata`
+     - 71.340 to 106.380 um
+   * - North edge, counts
+     - `cnt_tvalid`, `cnt_tlast`, `cnt_tdata`
+     - 107.820 to 126.060 um
+   * - North edge, core clock
+     - `clk`
+     - 179.340 um, at the top of the channel between banks 4 and 5
+
+The north pins sit on a 0.48 um pitch and step over the M5 straps. The lane
+receiver in the notch drives the pixel pins, whose input budget of 400 ps
+leaves it 600 ps of the cycle.
 
 Every copy must receive each pixel beat at the same clock edge. The halo
 protocol has no handshake, and it relies on that.
 
-Timing budgets
---------------
+Notch
+-----
 
-The block is signed off against these budgets, counted from the mean clock
-arrival at its registers:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 35 20 45
-
-   * - Ports
-     - Budget
-     - Chip side
-   * - Halo and scan, west and east
-     - 500 ps in, 500 ps out, minimum 0
-     - Abutted copy, one register-to-register cycle through the pins
-   * - Pixel input
-     - 400 ps in
-     - Lane receiver in the notch
-   * - Events and counts
-     - 550 ps in and out
-     - Chip's collector
-   * - APB
-     - 2.0 ns in and out on `pclk`
-     - Chip's APB bridge
-
-Keep the clock skew between abutted copies within the halo budget. Because
-each copy repairs hold at its own halo and scan pins against a minimum delay
-of 0, an abutted pair meets hold without chip-level buffers.
-
-Hand-off views
---------------
-
-You receive the GDS, the LEF abstract, the routed netlist, Liberty models and
-SPEF at SS, TT and FF, constraints for each mode at each corner, and a pin
-order file that gives every signal pin's edge, order, direction and offset.
-
-The abstract gives the bounding box as ``SIZE`` and the L as a polygon on the
-``OVERLAP`` layer. The ASAP7 technology LEF has no such layer, so add one to
-your copy before you read the abstract::
+The southwest notch (106.272 x 92.880 um) holds the lane receiver of the
+copy's sector, which the sensor-interface team owns. The block puts no cells,
+rows, supply wires or signal wires there. The abstract gives the bounding box
+as ``SIZE`` and the L as a polygon on the ``OVERLAP`` layer. The ASAP7
+technology LEF has no such layer, so add one to your copy before you read the
+abstract::
 
     LAYER OVERLAP
       TYPE OVERLAP ;
@@ -87,18 +100,85 @@ whole bounding box as the block. With it, OpenROAD's detailed placer accepts
 cells in the notch. Its ``cut_rows`` still removes every row under the
 bounding box, so create the rows of the notch again after you cut them.
 
-The Liberty models hold the functional mode only. To time the block in scan
-shift, or to time it alone, read the routed netlist with the SPEF and the
-constraints of the same corner. The port delays in those constraints already
-hold the block's clock arrival at that corner, as each file's header explains,
-so they are correct only with propagated clocks on the routed tree.
+Clocks and resets
+-----------------
 
-Notch
------
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
 
-The southwest notch holds the lane receiver of the copy's sector, which the
-sensor-interface team owns. The block puts no cells, rows, supply wires or
-signal wires there. The pixel input pins lie on the notch's two inner edges.
+   * - Pin
+     - Functional, shift
+     - What the chip must deliver
+   * - `clk`
+     - 1.0 GHz, 100 MHz
+     - The same edge to every copy within the skew that halo timing allows
+       (below), with a slew of at most 60 ps at the pin
+   * - `pclk`
+     - 200 MHz, 100 MHz
+     - Asynchronous to `clk`; any phase
+   * - `rst_n`
+     - asynchronous
+     - Low for at least 4 `clk` cycles; synchronized inside by two flops
+   * - `presetn`
+     - asynchronous
+     - Low for at least 4 `pclk` cycles; synchronized inside by two flops
+   * - `scan_en`
+     - low, high
+     - Held in each mode; it changes only between shifts
+
+`clk` and `pclk` are asynchronous. Every crossing inside the block is a
+two-flop synchronizer (the commit request and acknowledge, the configured and
+ready levels, and the status toggle), or data held stable and qualified by
+one. After `rst_n` wait for STATUS.CORE_READY before the first commit.
+
+The port budgets count from the mean clock arrival at the block's
+registers. The hand-off constraints hold them as plain numbers, already
+shifted by the arrival that the routed tree gives at each corner:
+
+.. list-table:: Mean register clock arrival from the clock pin, release run (sign-off figures)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - `clk`
+     - 282.8 ps
+     - 221.8 ps
+     - 189.8 ps
+   * - `pclk`
+     - 132.4 ps
+     - 100.9 ps
+     - 83.9 ps
+
+Each hand-off SDC states in its header the arrival that it was built from,
+measured in OpenSTA on the views' SPEF, and the register that the sign-off
+timing refers its budgets to. Counted from the mean register edge of the
+copy, the chip's side of each path may take its budget: 400 ps for the
+pixel input from the lane receiver, 550 ps for events, counts and
+`evt_tready` to and from the collector, 2.0 ns for the APB, and 500 ps each
+way for the halo of the abutted copy.
+
+The chip's clock must reach the `clk` pins of abutted copies within the
+halo hold margin of the flat timing below. Because each copy repairs hold at
+its own halo and scan pins against a minimum delay of 0, an abutted pair
+meets hold without chip-level buffers.
+
+Scan
+----
+
+Scan is full and muxed, with eight chains and no lockup latch. Chains 0 to 6
+hold the `clk` flops, 2,627 or 2,628 each, and chain 7 the 1,111 `pclk`
+flops. Each flop drives the next from its inverting output, so a chain
+inverts at every flop. The chains of a row run through its four copies in
+series by abutment, from `scan_in[j]` of the west copy to `scan_out[j]` of
+the east copy, so a row shifts 4 x 2,628 = 10,512 cycles. Drive both clocks
+at 100 MHz from the tester and hold `scan_en` high while shifting. The flow
+writes the order of every chain, flop by flop, beside the layout
+(`scan_chains_cts.txt`), and the project's scan-shift simulation flushes
+every chain of the routed netlist.
 
 Power
 -----
@@ -107,10 +187,12 @@ The block's supply pins are its M6 straps, 0.416 um wide. VDD and VSS
 straps alternate every 5.4 um over the whole height of the block, so each net
 has a strap every 10.8 um, 22 in all. The 13 straps of each net above the
 notch run the full width of the block, and the 9 beside the notch run the
-width of the east leg (x = 106.272 to 304.128 um). The chip feeds the block
-only from above, through via stacks from its M8 straps onto these straps,
-and the block's drop is signed off with its current entering at those stacks
-alone. The chip must provide:
+width of the east leg (x = 106.272 to 304.128 um). The grid also has short
+VSS straps at y = 144.656 um over the line buffers' band (x = 135.240 to
+156.960 um and 183.840 to 227.160 um). The chip feeds the block only from
+above, through via stacks from its M8 straps onto these straps, and the
+block's drop is signed off with its current entering at those stacks alone.
+The chip must provide:
 
 .. list-table::
    :header-rows: 1
@@ -121,13 +203,14 @@ alone. The chip must provide:
    * - M8 straps
      - One over every block M6 strap, on the same net: VSS centred at
        y = 0.513 + 10.8k um and VDD at y = 5.913 + 10.8k um from the block's
-       origin, for k = 0 to 21
+       origin, for k = 0 to 21, and VSS over the short straps at
+       y = 144.656 um
    * - Via stacks, M8 to M6
-     - One on every M6 strap at each of the 13 columns that the strap
+     - One on every M6 strap at each of the 16 columns that the strap
        crosses: x = 10.640, 31.888, 53.136, 74.384 and 95.632 um (above the
-       notch only), and 118.608, 143.376, 168.080, 192.848, 217.552,
-       242.320, 267.024 and 291.792 um. That is 241 stacks a net, at most
-       24.8 um apart along a strap
+       notch only), and 113.488, 128.016, 146.128, 163.664, 177.104,
+       194.640, 216.336, 236.752, 256.016, 275.280 and 294.480 um. That is
+       307 stacks on VDD and 310 on VSS, at most 25 um apart along a strap
    * - Stack landing on M7
      - 0.288 um wide, centred on the M7 track at the column, and no longer
        than the M6 strap is wide
@@ -137,40 +220,40 @@ alone. The chip must provide:
    * - Drop from the bumps to the stacks
      - At most 1.25% of the supply on each rail
 
+`flow/power_sources.py` generates the stacks from the floorplan's straps
+(`make power-sources`) into `signoff/lambarene_ecp.power.toml`, which the
+sign-off command reads as the feed points.
+
 The static drop limit of 2.5% of the supply per rail is shared because the
 drops add. The block is signed off at 1.25%, from the via stacks down, and
 the chip's grid takes the other 1.25%. The block holds its own drop to at
 most 1.0% with the feed above, which leaves 0.25% (1.75 mV at 0.7 V) for
-changes that the sign-off power does not yet show. The SRAM power in the
+changes that the sign-off power does not show. The SRAM power in the
 analysis is the specification's estimate (3 mW a bank, 1 mW a line buffer),
-and the worst points lie in the rows beside the macro edges and along the
-notch, where the clock and SRAM feeder buffers that later ECOs move or add
-are placed. A sparser feed than the table asks for is not covered by the
-block's sign-off.
+so the drop is an estimate too. A sparser feed than the table asks for is
+not covered by the block's sign-off.
 
-.. list-table:: Static drop with the required feed (typical corner, 0.7 V)
+.. list-table:: Static drop with the required feed (release run, typical corner, 0.7 V)
    :header-rows: 1
 
    * - Rail
      - Drop
      - Worst point
    * - VDD
-     - 0.871% (6.10 mV)
-     - Row above the notch, x = 89.7 um, y = 95.9 um
+     - 0.572% (4.0 mV)
+     - A cell in the band, x = 152.7 um, y = 130.4 um
    * - VSS
-     - 0.921% (6.45 mV)
-     - West end of a row in the corridor under line buffer 1, x = 173.7 um,
-       y = 82.6 um
+     - 0.769% (5.4 mV)
+     - A clock buffer between banks 4 and 5, x = 173.8 um, y = 186.3 um
 
 M7 runs north to south on a 64 nm pitch, with tracks at x = 0.016 + 0.064n
-um, 4,752 across a copy. A stack needs no M7 enclosure at its cuts. The
-kit's M6 to M7 power via for a 0.288 um wire uses bar cuts of 288 x 32 nm
-with no enclosure on either metal, and its M7 to M8 via leaves the M7
-enclosure at 0, because only M8 encloses the cut (by 11 nm on two sides). An
-M7 wire of minimum width (32 nm) must keep 72 nm from a wire wider than
-32 nm. A landing centred on a track therefore closes that track and the
-three on each side. The same columns serve both nets and every strap, so the
-landings of a copy stand on few tracks:
+um, 4,752 across a copy. The kit's M6 to M7 power via for a 0.288 um wire
+uses bar cuts of 288 x 32 nm with no enclosure on either metal, and its M7
+to M8 via leaves the M7 enclosure at 0, because only M8 encloses the cut (by
+11 nm on two sides). An M7 wire of minimum width (32 nm) must keep 72 nm from
+a wire wider than 32 nm. A landing centred on a track therefore closes that
+track and the three on each side. The same columns serve both nets and every
+strap, so the landings of a copy stand on few tracks:
 
 .. list-table:: M7 tracks taken by the feed, per copy
    :header-rows: 1
@@ -180,10 +263,10 @@ landings of a copy stand on few tracks:
      - Columns
      - M7 tracks
    * - Required feed
-     - 482
-     - 13
-     - 91 of 4,752 (1.9%)
-   * - Previous feed (every strap, stacks at most 8 um apart, placed per strap)
+     - 617
+     - 16
+     - 112 of 4,752 (2.4%)
+   * - Feed of run 011 (every strap, stacks at most 8 um apart, placed per strap)
      - 1,464
      - 64
      - 448 of 4,752 (9.4%)
@@ -192,11 +275,121 @@ Each column closes its 7 tracks only over the landings, which are 0.416 um
 long and 5.4 um apart, but a chip route that crosses the whole copy on M7
 cannot use them. A landing placed off the track grid closes 8 tracks.
 
-Clocks and resets
------------------
+Hand-off views
+--------------
 
-`clk` (1.0 GHz) and `pclk` (200 MHz) are asynchronous to each other. Each
-reset pin is asynchronous at the pin and synchronized inside. Hold `rst_n`
-low for at least 4 `clk` cycles and `presetn` for at least 4 `pclk` cycles.
-After `rst_n` wait for STATUS.CORE_READY before the first commit. In scan
-shift, drive both clocks at 100 MHz and hold `scan_en` high.
+`make handoff` writes every view from the final routed database into
+`build/views/`:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Use
+   * - `lambarene_ecp.gds`
+     - The layout, for the chip's GDS merge, DRC and LVS
+   * - `lambarene_ecp.lef`
+     - The abstract for floorplanning, placement and routing: pins, the L as
+       an overlap polygon, routing obstructions cut at the notch, and the M6
+       straps as supply pins
+   * - `lambarene_ecp.pins`
+     - Every signal pin's edge, order, direction and offset
+   * - `lambarene_ecp.v`
+     - The routed netlist, for flat timing, gate-level simulation and the
+       chip's LVS
+   * - `lambarene_ecp_{ss,tt,ff}.lib`
+     - Timing models of the functional mode (`scan_en` low), for timing the
+       chip with the block as a cell. No port path runs through an SRAM, but
+       the FF model's minimum period rests on an SRAM path, whose view is
+       typical only, so that figure is an estimate
+   * - `lambarene_ecp_{ss,tt,ff}.spef`
+     - Extracted parasitics of each corner, for flat timing
+   * - `lambarene_ecp_{func,shift}_{ss,tt,ff}.sdc`
+     - Constraints of each mode at each corner, for timing the block alone
+       or flat; they need propagated clocks on the routed tree
+
+The Liberty models hold the functional mode only. To time scan shift, read
+the routed netlist with the SPEF and the shift constraints of the same
+corner; the project's evidence for shift between copies is the flat timing
+of two copies below.
+
+What the chip must time flat
+----------------------------
+
+The halo and scan paths cross the abutment in one register-to-register
+cycle, and no Liberty model holds both ends. Time every pair of abutted
+copies flat, with both netlists and their SPEF, at SS and FF, in both modes,
+with the clock arrival that the chip gives each copy's `clk` pin. The project
+does this for two copies with equal arrivals (`make pair-timing`):
+
+.. list-table:: Two copies timed flat, release run (worst slack of each kind)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Paths
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - Halo, west copy to east, functional
+     - +469.8 ps
+     - +225.3 ps
+     - +690.2 ps
+     - +114.5 ps
+   * - Halo, east copy to west, functional
+     - +471.5 ps
+     - +215.7 ps
+     - +707.8 ps
+     - +101.7 ps
+   * - Scan, west copy to east, functional constraints
+     - +499.9 ps
+     - +260.3 ps
+     - +703.2 ps
+     - +136.0 ps
+   * - Halo and scan, scan shift
+     - +9,305 ps or more
+     - +215.7 ps or more
+     - +9,553 ps or more
+     - +101.7 ps or more
+
+The pair is timed with both copies' `clk` pins at the same arrival. A later
+arrival at the capturing copy eats its hold slack, so keep the skew between
+the `clk` pins of abutted copies well under the 101.7 ps of the worst halo
+hold path at FF.
+
+Hold inside the block is repaired to 6 ps beyond the 8 ps uncertainty, on
+the block's own extracted wires. Flat timing of the whole chip moves a
+block's hold by a few picoseconds, and those 6 ps cover that.
+
+Known limits and open items
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Status
+   * - SRAM clock lead
+     - 7 of 10 SRAMs lead their input registers by 20 to 40 ps at SS; banks
+       0, 5 and 6 leave the window by up to 2.5 ps (open). Hold at every
+       SRAM input is met at FF by 11.4 ps or more.
+   * - Starting utilization
+     - 59.6% of the L at the floorplan against 53% (open); the outline is
+       the frozen one that your array is planned on.
+   * - Global routing
+     - One track of overflow on one edge before detailed routing, which
+       then ends with no violation.
+   * - Liberty models
+     - Functional mode only. Figures that rest on the SRAM views are
+       estimates, because the SRAM views are typical only.
+   * - Power and drop
+     - The SRAM power is the specification's estimate, so the total power
+       and the drop are estimates.
+   * - Abstract
+     - The ``OVERLAP`` layer must be added to your copy of the technology
+       LEF, and the rows of the notch created again after ``cut_rows``.
+
+The open items and the attempts made on them are listed in the README and in
+the run records.

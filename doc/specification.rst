@@ -620,9 +620,19 @@ FF, so no lead can stay inside the window at both corners, and hold at FF is
 left to the timing check. The port registers of each
 edge hang on one leaf buffer near that edge, close to the mean arrival.
 The registers that feed the SRAMs (the banks' shared address and write-data
-registers, and each line buffer's own) have leaves of their own under one
-driver that is tuned to the mean arrival, and a clock gate above some of them
-gets a tuned buffer of its own, so that each SRAM's registers arrive together.
+registers, and each line buffer's own) have leaves of their own, each tuned
+to the mean arrival, and a clock gate above some of them gets a tuned buffer
+of its own, so that each SRAM's registers arrive within about 15 ps of each
+other at SS. After routing, the ECO stage sizes these leaves for their group's mean
+and each SRAM's own clock buffer for a lead of 30 ps on the middle of its
+registers' range, on extracted wires.
+
+The flow holds the tree 5% under each target at SS, at most 332 ps of
+insertion and 76 ps of skew. The figures are taken at the nominal supply and
+with the edge that the constraints' driving cell gives at `clk`. Within the
+2.5% static drop budget the buffers of the tree slow by about 3% at 0.63 V,
+and a slower edge from the chip's own tree adds to the root's delay, so a
+tree that just meets the targets here could miss them in the chip.
 
 Hold is repaired after detailed routing, on extracted wires at the SS and FF
 corners, to 6 ps beyond the 8 ps uncertainty. Flat timing of abutted copies
@@ -691,7 +701,7 @@ receiver of the chip and carries no cells, rows, supply wires or signal wires.
    * - North edge, east part
      - Banks 4 to 7 in one row, pin sides paired across two channels
    * - Band between the bank rows
-     - Input register, correction lanes, bank scheduler, update units, window and resolver, with both line buffers at its west end by the window
+     - Input register, correction lanes, bank scheduler, update units, window and resolver; line buffer 0 10.8 um east of the notch and line buffer 1 over bank 1, with the window between them
    * - Top band above the notch
      - APB slave, configuration and gain table, event packer and count stream, under their north pins
    * - West and east edges, above the notch
@@ -705,7 +715,11 @@ Pins:
   `scan_out[j]` at that of `scan_in[j]`. All of them lie in the part of the
   west edge above the notch.
 - Pixel input pins sit on the notch's two inner edges.
-- Events, counts, APB, clocks, resets and `scan_en` sit on the north edge.
+- Events, counts, APB, clocks, resets and `scan_en` sit on the north edge,
+  west of the north bank row, but for `clk`, which sits at the top of the
+  channel between banks 4 and 5 (x = 179 um). From there the tree reaches
+  the farthest register over 307 um of wire, against 393 um from the west
+  end of the edge.
 
 Macros keep R0 or MY, so that their M4 pins face their channel. Signals route
 on M1 to M6, and M7 stays free for the chip's routes over the array.
@@ -778,11 +792,10 @@ core, and M5 straps over each SRAM that join its M4 supply pins:
        cuts at 78 x 80 nm pitch
 
 The block pins are the M6 straps. The chip lays an M8 strap over every one of
-them and lands it through via stacks at most 24.8 um apart, on 13 columns
-common to every strap, as the integration notes state. Each net then has an
-M6 strap every 10.8 um, and a stack at most 12.4 um along it from any point.
-The columns keep the stacks' M7 landings on 91 of the 4,752 M7 tracks over a
-copy.
+them and lands it through via stacks on 16 columns common to every strap,
+as the integration notes state. Each net then has an M6 strap every 10.8 um,
+and the columns keep the stacks' M7 landings on 112 of the 4,752 M7 tracks
+over a copy.
 
 The core M5 straps keep the pitch, width and offset that the north and notch
 pins are placed around. The next M5 width that the technology allows above
@@ -795,14 +808,15 @@ would reach a VSS strap only through 5.3 um of 18 nm rail, and those along
 line buffer 0's east edge through 4.6 um. With M3 no row end beside a macro
 lies more than 2.6 um from a strap of either net.
 
-The line buffers stand 3.78 um above the south bank row. Line buffer 1 covers
-the north end of the channel between banks 0 and 1, so the read buses of
-those banks leave the channel east through the corridor between line
-buffer 1 and bank 1, on M2 and M4. At 2.7 um that corridor ran full in global
-routing, and at 3.78 um it leaves room. The lift also puts the VSS strap at
-y = 86.913 um into the corridor, and the line buffers' own grid keeps only
-0.5 um clear below them, so the core straps of the channels underneath run on
-to that strap instead of ending 7.6 um from the nearest VSS strap below.
+The line buffers are centred in the band, 9.2 um from each bank row. Line
+buffer 1 stands over bank 1, so that the channels between banks 0 and 1 and
+between banks 4 and 5 open into the band beside it. Standing over a
+channel's mouth, it left that channel's 1,100 pin nets only the gaps above
+and below it, and global routing overflowed there. Line buffer 0 stands
+10.8 um east of the notch, because the pixel nets of both notch edges turn
+into the band at the notch's corner. Soft placement blockages keep the logic
+8 um back from the band's edge at the mouth of every bank channel, where its
+nets turn.
 
 The static drop limit of 2.5% per rail is shared because the drops add: the
 block takes 1.25% from the via stacks down, and the chip's grid above them
