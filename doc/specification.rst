@@ -630,9 +630,11 @@ registers' range, on extracted wires.
 The flow holds the tree 5% under each target at SS, at most 332 ps of
 insertion and 76 ps of skew. The figures are taken at the nominal supply and
 with the edge that the constraints' driving cell gives at `clk`. Within the
-2.5% static drop budget the buffers of the tree slow by about 3% at 0.63 V,
-and a slower edge from the chip's own tree adds to the root's delay, so a
-tree that just meets the targets here could miss them in the chip.
+2.5% static drop budget the buffers of the tree slow by about 3% at 0.63 V
+(an alpha-power estimate, not a characterized figure), and a slower edge
+from the chip's own tree adds to the root's delay, so a tree that just meets
+the targets here could miss them in the chip. The release run keeps 7% on
+insertion and 5% on skew.
 
 Hold is repaired after detailed routing, on extracted wires at the SS and FF
 corners, to 6 ps beyond the 8 ps uncertainty. Flat timing of abutted copies
