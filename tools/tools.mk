@@ -8,6 +8,9 @@ EQUIVALENCE_TOOL := eqcheck
 PNR_RUN = $(PNR_TOOL) -exit -no_init -threads $(NUM_CORES)
 PNR_FLOW_ARGS = OPENROAD_EXE=$(PNR_TOOL)
 
+# Commands of the layout tool that the flow scripts reach through procs of their own
+export LAYOUT_TOOL_TCL := $(PROJECT_DIR)/tools/layout_procs.tcl
+
 # The constraint check stops at a name that matches nothing; the unconstrained endpoints
 # that check_setup lists are judged by the script itself.
 PNR_CHECK = CHECK_SCRIPT=$(1) $(PNR_TOOL) --no-guess --allow STA-9760,STA-9764 -exit -no_init -threads $(NUM_CORES) \
