@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work, against the requirements alone,
 and its changes were reviewed again in the same way once the RTL had made them
 (R11 to R13). A second reading of the plan against the requirements gave R14
-to R18, and the clock report of run 008 gave R19. Each finding below shows a case that fails under the first plan, and
+to R18, and the clock report of run 008 gave R19. The area changes of release
+1.1 and the study of the overlap statistics in the line buffers were reviewed
+in the same way, which gave R20 to R24. Each finding below shows a case that fails under the first plan, and
 the fix that the specification now carries. The last column names the bench
 run or flow run that shows the fix working. Where a run has not met the fix yet, the row says so.
 
@@ -244,3 +246,50 @@ run or flow run that shows the fix working. Where a run has not met the fix yet,
        the release run, after they got leaves of their own and the ECO stage
        sized them on the routed tree; banks 0, 5 and 6 still leave the
        window by up to 2.5 ps (open, runs 014 and 016).
+   * - R20
+     - medium
+     - The interface guide sets the event FIFO depth to the value in the
+       specification, which gave none, and the `backpressure` outcome depends
+       on it (1,461 event words dropped at 16 words, 1,431 at 31).
+     - The specification gives 16 words and the area behind the choice, and
+       says that a dense row can drop events with `evt_tready` high.
+     - Bench run `backpressure` at 16 words (run 017).
+   * - R21
+     - low
+     - The lanes select the gain and tau from the working registers at
+       stage 2. A frame start that takes a commit, back to back with the frame
+       before or on its error position, could give a beat of either frame the
+       other frame's set if the working registers loaded on another edge.
+     - None needed. The set loads on the edge that brings the first beat of
+       the frame into stage 2, so the last beat of the old frame has read it
+       already. A variant that reads one cycle early fails 7 of 13 bench runs.
+     - Bench runs `config`, `reset_commit`, `halo` and the rest (run 017).
+   * - R22
+     - medium
+     - The study of the overlap statistics in spare line-buffer words let the
+       top set's update write words 13 to 15 in frame row 1, but they leave
+       the lanes in frame row 2, where both slots of macro A are busy and B
+       still holds the words that frame row 2 decides.
+     - The study holds the three words until frame row 3 (576 flops). The
+       schedule was not built.
+     - None, the schedule exists on paper only (run 017).
+   * - R23
+     - medium
+     - The same study missed a frame that ends at an error in frame row 1 or in
+       an even frame row of 4 or more. The parity of the stored rows then puts
+       the top set in the next frame's A, whose odd beats frame row 0 writes
+       while words 4 to 15 are read.
+     - The study reads those words one cycle early through its 192-bit
+       register. The schedule was not built.
+     - None, the schedule exists on paper only (run 017).
+   * - R24
+     - low
+     - The update read at stage 7 and the packer's output register change when
+       a bank is read and where the head word waits. A bank read twice in two
+       cycles, a write-back that waits twice, or a head word that leaves early
+       would break the bank rules or the FIFO rules of the interface guide.
+     - None needed. Stage 7 holds the same frame row as stage 1 or an earlier
+       one, so the two reads fall in different banks and no write-back waits.
+       The head word counts as a place while it waits in the output register.
+     - The twelve bench runs traced at the ports against release 1.0 with no
+       difference, and a bank-pin monitor with no fault (run 017).

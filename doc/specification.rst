@@ -365,8 +365,18 @@ update path adds a read, an update stage and a write register. Each bank sees
 at most two accesses in any two beats: a correction read of its own row, or an
 update read and a write-back of the row before.
 
-The update read of a word is made in the same cycle as the correction read of
-the row after it, and its data is held until the window is decided. Frame
+Each correction lane selects the gain of its column and tau from the core's
+working registers while the beat is in stage 2, and registers them once. The
+working set changes at the edge that brings the first beat of a frame into
+stage 2, so every beat reads the set of its own frame, and the lanes keep no
+copy of it.
+
+The update read of word w of own row r is made when beat 2w of frame row r+2
+reaches stage 7, six cycles after that beat's correction read of own row r+1.
+Its data reaches the update path at stage 9 together with the line buffer's
+codes, and is held there until the window is decided. Nothing writes the word
+in between, so it reads the same statistics as a read made with the
+correction read would. Frame
 rows 0 and 129 make no bank read. Row 129 itself is never written to the line
 buffer. Word 0 of a row is written back one cycle after word 15, once column 0
 has been decided, so a bank never gets two writes in one cycle.
@@ -384,8 +394,9 @@ At the macro pins the schedule comes down to three rules:
 The overlap statistics are held in registers, 2 rows of 16 words of 192 bits,
 each word holding 8 pixels of offset and variance in the layout of the
 statistics word without its count. They are not kept in spare line-buffer
-words, because frame row 2 leaves 16 free line-buffer slots for the 32
-accesses of the top set's update (see Line-buffer access slots). Each word
+words, because the registers that such a schedule needs to cover frame errors
+would leave the floorplan above its target (see Overlap statistics in the
+spare words). Each word
 loads through a clock gate of its own, and column 0 of word 0 through another,
 because it is decided after the rest of its row. The clearing sweep loads
 zeros into every word.
@@ -487,103 +498,162 @@ frame's A is then set by the parity of that count.
      -
      - 2 a cycle
 
-The overlap sets would need the following accesses if they were kept in the
-spare words (32 to 63) of the line buffers, made at the cycles at which the
-RTL makes them in its registers. The correction reads come from the input
-stage, seven cycles before their beat reaches the line-buffer stage, so the
-first four words of each set fall into the row before, or into the idle
-cycles after it. With g idle cycles before frame row 0 or 129, word w lands on
-beat 25 + 2w + g of the row before, or in the idle cycles when that is 32 or
-more.
+Overlap statistics in the spare words
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Overlap-set accesses against the slots
+Words 32 to 63 of each macro hold no row, so the spare words of both macros
+could hold both overlap sets twice. Each set needs three accesses a word in
+every frame: a correction read, the old statistics for the update, and a
+write-back. The correction reads are fixed by their beats. A correction read
+is made at the input stage, seven cycles before its beat reaches the
+line-buffer stage. Words 4 to 15 therefore land on odd beat 2w - 7 of the
+overlap row itself. With g idle cycles before the overlap row, words 0 to 3
+land on beat 25 + 2w + g of the row before, or in the idle cycles when that
+is 32 or more. A read can also be made one cycle early into a 192-bit
+register, because the pin register shows each beat, a frame start included,
+a cycle before the input stage. The other accesses can move, at the cost of
+registers that hold a word.
+
+The top set could be updated while frame row 1 passes the line-buffer stage,
+because an overlap pixel's update depends only on frame rows 0 and 1 and the
+halo columns. There, A is free in both cycles of a word and B in the even
+one, and the own-row update lanes are idle, since the previous frame's last
+write-backs end in frame row 0.
+
+.. list-table:: Top set updated in frame row 1
    :header-rows: 1
    :widths: 34 38 28
 
    * - Access
      - Cycle at the line-buffer stage
-     - Free macros there
-   * - Top correction read, words 4 to 15
+     - Macro
+   * - Correction read, words 4 to 15
      - odd beat 2w - 7 of frame row 0
-     - the one not written
-   * - Top correction read, words 0 to 3
-     - beat 25 + 2w + g of frame row 129 of the frame before
-     - both on an odd beat or idle cycle, none on an even beat
-   * - Top update read
-     - even beat 2w of frame row 2
-     - none
-   * - Top write-back, words 1 to 12
-     - even beat 2w + 6 of frame row 2
-     - none
-   * - Top write-back, words 13 to 15 and word 0
-     - idle cycles after frame row 2, or frame row 3
-     - both if idle, A on an odd beat, none on an even beat
-   * - Bottom correction read, words 4 to 15
-     - odd beat 2w - 7 of frame row 129
-     - both
-   * - Bottom correction read, words 0 to 3
-     - beat 25 + 2w + g of frame row 128
-     - B on an odd beat, both if idle, none on an even beat
-   * - Bottom update read
-     - even beat 2w of frame row 129
-     - none
-   * - Bottom write-back, words 1 to 12
-     - even beat 2w + 6 of frame row 129
-     - none
-   * - Bottom write-back, words 13 to 15 and word 0
-     - idle cycles after frame row 129, or the next frame's row 0
-     - at least one
+     - B, because A is written
+   * - Correction read, words 0 to 3
+     - beat 25 + 2w + g of the row before, or one cycle early
+     - B
+   * - Frame row 0 word for the update
+     - either beat of frame row 1
+     - A
+   * - Old statistics
+     - even beat of frame row 1
+     - B, its only free slot there
+   * - New statistics, words 0 to 12
+     - beat 2w + 6 of frame row 1, or the odd beat after it
+     - A
+   * - New statistics, words 13 to 15
+     - odd beats of frame row 3
+     - A
 
-The update reads and write-backs can move by one cycle onto an odd beat, with
-a register to hold the word, where B (top) or both macros (bottom) are free.
-A correction read cannot move earlier, because its beat has only just
-arrived.
+The new word is written into A and read by the next frame from its B, and A
+and B change places after every complete frame. Words 13 to 15 leave the
+lanes in frame row 2, where A is busy in every cycle and B still holds the
+old copy, which must stay until own row 0's windows are decided. They are
+held until frame row 3 (576 flops). With that, the schedule holds for
+complete frames back to back. It fails after frame errors, in four cases:
 
-A correction read therefore finds both macros busy only after an odd gap:
-words 0 to 2 for g = 1, words 0 and 1 for g = 3 and word 0 for g = 5, both
-before frame row 129 and before the next frame's row 0. After a frame that
-ended at an error, the cases before frame row 0 shift with the row and beat
-at which it ended. A register of 192 bits that takes the word one cycle late
-would cover them.
+- The update of a column counts only once own row 0's window in that column
+  is decided, in frame row 2. The new word is written before that, so each
+  word needs a mark for its current copy (16 bits). A frame error inside frame
+  row 2 splits the set between the macros. A gap after beat 11 of frame row 2,
+  for example, leaves words 1 to 4 new in A, words 0 and 5 partly decided and
+  words 6 to 15 old in B. The free order after an error lets the next frame
+  read the old words in its frame row 0, but its update in frame row 1 needs
+  the decided ones. Gathering them into one macro takes about 34 accesses,
+  which the free slots of the next frame's row 0 hold only through a 192-bit
+  register that carries each word from a read of A to a write of B.
+- A frame that ends at an error in frame row 1, or in an even frame row of 4
+  or more, leaves the set in the macro that the next frame's A takes, by the
+  parity of the rows stored. The next frame's reads of words 4 to 15 then
+  meet its own writes of frame row 0. Reads one cycle early, on the even
+  beats, where both macros are free, cover this with the same register.
+- After a complete frame with an odd g, words 0 to 2 land on even beats of
+  frame row 129, where both macros make window reads. Reads one cycle early
+  cover this too.
+- A frame can start on the error position of the frame before, or 1 to 7
+  cycles after a gap or mark error. Words 0 to 3 are then read during that
+  frame's last beats, in any frame row of 2 or more. When that row is stored
+  in the macro that holds the set, its odd beats are written and its even
+  beats read, so neither cycle is free. A beat with `pix_tuser` on beat 20 of
+  frame row 10, for example, puts words 0 to 3 on old beats 13 to 19.
 
-The top set does not fit for any gap. Frame row 2 decides the whole set:
-16 update reads and 16 write-backs, which the missing write mask forces to
-whole words, so word 0 waits for its column 0. In frame row 2 macro A is busy
-in every cycle and macro B has 16 free slots, one in each odd cycle, and
-frame row 3 may follow with no idle cycle. Reading one macro and writing the
-other in alternate frames does not help, because A has no free slot at all.
-To fit, either the reads would move into frame row 1, where A is free in every
-cycle, or the write-backs into frame row 3, where A is free in the odd
-cycles. Each word would then wait one row time, so 16 words of 192 bits
-(3,072 flops) would be held, as many as the top set itself. The overlap
-statistics therefore stay in registers.
+Words 0 to 3 would therefore stay in registers, with a 4-to-1 read
+multiplexer, and the top set needs about 1,550 flops of staging (768 for
+words 0 to 3, 576 for words 13 to 15, the 192-bit register and the marks),
+against the 3,072 flops of the set.
 
-The bottom set alone meets 32 free slots in frame row 129, in the odd cycles
-of both macros, with 12 correction reads, 16 update reads and 12 write-backs.
-It fits only if the update takes each word from its correction read through a
-buffer of four words (768 flops), with a 96-bit register that moves each
-write-back to an odd cycle, 168 bits that hold word 0 for its column 0 and a
-192-bit register for the late correction reads, about 1,200 flops in all (an
-estimate). Words 0 to 3 must also lie in macro B of the frame that reads them,
-because with an even gap they are read on the odd beats of frame row 128,
-where A is written. A frame that ends at an error moves A and B by the parity
-of its stored rows, so a word written in one frame can be in the wrong macro
-for the next. The bottom set is therefore kept in registers too.
+The bottom set meets 32 free slots in frame row 129, in the odd cycles of both
+macros, for 12 correction reads, 16 update reads and the write-backs of words
+1 to 12 (the others are written after the row). With alternating copies the
+correction reads use B and the write-backs A. Words 1 to 12 are written back
+on even beat 2w + 6, so each write-back moves to the odd beat after it, with
+its upper half held for a cycle (96 flops). The update reads find no free
+slot, because the odd beats of B carry the correction reads and those of A
+the write-backs, so the update takes each word from its correction read,
+seven stages earlier, through a buffer of four words (768 flops). The macro
+has no write mask, so word 0 is held until its column 0 is decided (168
+flops). Odd gaps before frame row 128 or 129 take the 192-bit early read. The
+late write-backs of words 13 to 15 meet the next frame's top correction reads
+when g is odd, and the held upper half lets them take the other beat. A frame
+error in frame row 129 splits the set too, but the next frame reads it only in
+its own frame row 129, and the free slots of its middle rows can gather it.
+The bottom set needs about 1,240 flops of staging, against 3,072.
 
-The table was checked against the RTL by logging both macros' enables in
+.. list-table:: Estimated effect of both sets in the spare words
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - Flops
+     - Synthesized area
+   * - Statistics registers removed
+     - -6,144
+     - about -1,790 um2
+   * - 16-to-1 read multiplexers and read registers removed
+     - -384
+     - about -700 um2
+   * - Staging added, top and bottom sets
+     - about +2,790
+     - about +950 um2
+   * - Read multiplexers of top words 0 to 3, write-data and read-data
+       multiplexers at the macros
+     -
+     - about +250 um2
+   * - Net
+     - about -3,740
+     - about -1,290 um2
+
+These figures are estimates from the area per flop and per multiplexer bit of
+the synthesized netlist, and no part of this schedule has been built. Scan
+flops add about 0.07 um2 a flop at the floorplan, so the net is about
+1,550 um2 there, 2.5 points of the L. With both sets moved, the floorplan of
+release 1.1 would start near 54.2% instead of 56.8%, still above the 53%
+target. Reaching 53% this way would need the staging of both sets to stay
+under about 1,000 flops, against the 2,790 above. The overlap statistics
+therefore stay in registers.
+
+The slot table was checked against the RTL by logging both macros' enables in
 the twelve runs of the top-level bench. They hold idle gaps of 0 to 4 cycles
 and longer ones, of both parities, before frame rows 1, 2, 127, 128 and 129,
 and gaps of 0, 1, 2 and over 40 cycles between complete frames. Every cycle
-matched the table, and the correction reads that met two busy macros were
-exactly those listed above for g = 1 and g = 3. No run has g = 5.
+matched the table.
 
 Event FIFO depth
 ~~~~~~~~~~~~~~~~
 
-`EVENT_FIFO_DEPTH` may lie from 16 to 31 words. It was planned at 24 and is set
-from the cell count of the first synthesis. Throughput stays at four pixels a
-cycle at any depth: the depth only sets how long a burst of events can
-outlast back-pressure before events are dropped.
+`EVENT_FIFO_DEPTH` is 16 words, the smallest depth that the requirements
+accept. Release 1.0 had 31 words, chosen to bring the first synthesis near the
+planned cell count. The floorplan misses its starting utilization, so the
+depth is now set by area: 16 words take 854 um2 less than 31 at the
+floorplan (run 017).
+
+Throughput stays at four pixels a cycle at any depth. The FIFO takes up to
+three events in a cycle and sends one word, and a row dense with events can
+decide two events a cycle over many cycles. Such a row can drop events even
+while `evt_tready` stays high, and a smaller FIFO rides out a shorter burst or
+stall. In the bench's `backpressure` run, 1,461 event words are dropped at 16
+words against 1,431 at 31, and one trailer is lost at both depths.
 
 Clocks and test
 ---------------
@@ -748,20 +818,21 @@ L. The outline, frozen with the RTL, is:
      - 61,076 um2
 
 The overlap statistics (design review R14) came after the outline froze, and
-the outline was kept, because the chip's array is planned on it. The
-netlist with scan flops now has 10,958 um2 of standard cells, so the
-floorplan starts at (10,958 + 25,456) / 61,076 = 59.6% of the L instead of
-53%. This miss is listed as open.
+the outline was kept, because the chip's array is planned on it. Release 1.0
+started at 59.6% of the L. Release 1.1 removes state that was held twice (the
+lanes' copies of the gains and tau, the update buffer's delay registers and
+the packer's copy of its head word) and sets the event FIFO to 16 words. The
+netlist with scan flops now has 9,209 um2 of standard cells, so the floorplan
+starts at (9,209 + 25,456) / 61,076 = 56.8% of the L instead of 53%. This
+miss is listed as open.
 
-Reaching 53% needs at most 6,914 um2 of standard cells, 4,044 um2 less. The
+Reaching 53% needs at most 6,914 um2 of standard cells, 2,295 um2 less. The
 overlap statistics take about 3,100 um2 with scan flops (6,529 flops and
 their read multiplexers in `overlap_store`, by a synthesis that keeps the
-hierarchy), and their update lanes another 580 um2. Dropping the correction
-lanes' copies of the gains and tau would save 460 um2 (58.9%), and the event
-FIFO at its smallest accepted depth of 16 words another 854 um2 (57.5%). None
-of the reductions measured in run 012 reaches 53% while the overlap
-statistics stay in registers, and the line buffers cannot hold them (see
-Line-buffer access slots).
+hierarchy), and their update lanes another 580 um2. Keeping them in spare
+line-buffer words would save about 1,550 um2 at most (see Overlap statistics
+in the spare words), so no schedule found reaches 53% while the overlap
+statistics exist.
 
 The sizes sit on the placement grid (0.054 um in x, one 0.270 um row in y).
 Two bank rows of 84 um leave a band of 65 um between them for the datapath
