@@ -116,7 +116,8 @@ $(FLOW_OUT)/placed.odb: $(FLOW_OUT)/stitched.odb
 place: $(FLOW_OUT)/placed.odb
 
 # Clock tree, with timing repaired on the built tree
-CTS_SCRIPTS := flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_order.tcl flow/clock_arrivals.tcl flow/route_layers.tcl
+CTS_SCRIPTS := flow/cts.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_order.tcl flow/clock_arrivals.tcl flow/route_layers.tcl \
+               tools/layout_procs.tcl
 ROUTE_SCRIPTS := flow/route.mk flow/route_layers.tcl flow/stage_report.tcl
 
 $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/placed.odb $(CTS_SCRIPTS)
@@ -144,7 +145,7 @@ $(FLOW_OUT)/routed.odb: $(FLOW_OUT)/global_route.odb
 route: $(FLOW_OUT)/routed.odb
 
 # Timing ECO on the routed database: hold to its margin, then setup and limits, routed incrementally
-$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/routed.odb flow/eco.tcl flow/route.mk flow/clock_arrivals.tcl
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/routed.odb flow/eco.tcl flow/route.mk flow/clock_arrivals.tcl tools/layout_procs.tcl
 	cp $< $(RESULTS_DIR)/5_route.odb
 	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > $(abspath $(FLOW_OUT))/eco.log 2>&1 || \
 	  { tail -5 $(abspath $(FLOW_OUT))/eco.log; exit 1; }

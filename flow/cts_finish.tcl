@@ -1,6 +1,7 @@
 # Clock tree completion
 
 source [file join [file dirname [info script]] clock_arrivals.tcl]
+source $::env(LAYOUT_TOOL_TCL)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -127,7 +128,7 @@ proc hang_on_tree {name iterms clock targets reach {spacing 0} {measured_pins {}
   foreach iterm $iterms {
     $iterm connect $net
   }
-  set loads [lmap iterm $iterms {sta::db_to_sta_pin $iterm}]
+  set loads [lmap iterm $iterms {timing_pin $iterm}]
   if {[llength $measured_pins]} {
     set loads $measured_pins
   }
@@ -149,7 +150,7 @@ proc tune_feed {state clock targets reach spacing} {
       continue
     }
     set output [[$driver findITerm Y] getNet]
-    set arrival [clock_arrival [sta::db_to_sta_pin [$driver findITerm Y]] slow]
+    set arrival [clock_arrival [timing_pin [$driver findITerm Y]] slow]
     foreach extra [expr {$spacing > 0 ? {0 1 2} : {0}}] {
       lappend candidates [list $output $arrival [$box xMin] [$box yMin] $extra]
     }
@@ -326,7 +327,7 @@ dict for {registers srams} $sram_groups {
       if {$gate eq "NULL"} {
         error "clock tree: [$iterm getName] is neither on the free tree nor behind a clock gate"
       }
-      dict lappend gates [$gate getName] [sta::db_to_sta_pin $iterm]
+      dict lappend gates [$gate getName] [timing_pin $iterm]
     }
   }
 
@@ -369,7 +370,7 @@ foreach entry $::sram_clock_pins {
     error "clock tree: no SRAM $inst_name"
   }
   set clock_pin [$inst findITerm clk]
-  set sram [sta::db_to_sta_inst $inst]
+  set sram [timing_instance $inst]
   set drivers [sram_input_registers $sram]
   set targets [dict create slow [expr {[mean_of [lmap pin $drivers {clock_arrival $pin slow}]] - $lead}]]
   set name [string map {\\ "" [ _ ] "" . _} $inst_name]

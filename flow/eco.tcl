@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] clock_arrivals.tcl]
+source $::env(LAYOUT_TOOL_TCL)
 load_design 5_route.odb 5_route.sdc
 
 # Time the ports against the routed tree
@@ -24,7 +25,7 @@ proc report_corners {stage} {
 remove_fillers
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set rules $::env(RCX_RULES)
-extract_parasitics -for_timing -ext_model_file $rules
+extract_routed $rules
 report_corners "routed"
 
 # Find the registers that a clock net reaches, through buffers and clock gates
@@ -39,7 +40,7 @@ proc clocked_registers {net} {
       }
       set master [[$iterm getInst] getMaster]
       if {[string match SDF* [$master getName]]} {
-        lappend pins [sta::db_to_sta_pin $iterm]
+        lappend pins [timing_pin $iterm]
       } elseif {[regexp {^(BUF|ICG)} [$master getName]]} {
         lappend nets [[[$iterm getInst] findITerm [expr {[string match ICG* [$master getName]] ? "GCLK" : "Y"}]] getNet]
       }
@@ -164,20 +165,30 @@ proc clear_wires {nets} {
   }
 }
 
+# Size the leaves and SRAM buffers, and route the nets that changed
+# A repair round that finds nothing to mend routes nothing, so the sizes are routed here and not
+# left to the repair that follows.
+proc size_and_route {sizes lead remove_feeders route_args} {
+  global_route -start_incremental
+  clear_wires [concat [size_leaves $sizes] [size_srams $sizes $lead $remove_feeders]]
+  global_route -end_incremental
+  detailed_route {*}$route_args
+}
+
 set sizes [lmap size $::env(ECO_SRAM_BUFFERS) {[ord::get_db] findMaster $size}]
 set lead $::env(CTS_SRAM_LEAD)
 set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0]
-clear_wires [concat [size_leaves $sizes] [size_srams $sizes $lead 1]]
+size_and_route $sizes $lead 1 $route_args
 
 # Repair hold to the margin, then setup and the limits, on extracted wires
 # Each round routes its changes and extracts again, and a round that loses is undone.
-repair_routed_timing -hold_margin $hold_margin -setup_margin 0 -extract_args [list -ext_model_file $rules] -route_args $route_args
+repair_routed $hold_margin $rules $route_args
 
 # Size the leaves and SRAM buffers again on the wires as routed now, and repair once more
-extract_parasitics -for_timing -ext_model_file $rules
-clear_wires [concat [size_leaves $sizes] [size_srams $sizes $lead 0]]
-repair_routed_timing -hold_margin $hold_margin -setup_margin 0 -extract_args [list -ext_model_file $rules] -route_args $route_args
-extract_parasitics -for_timing -ext_model_file $rules
+extract_routed $rules
+size_and_route $sizes $lead 0 $route_args
+repair_routed $hold_margin $rules $route_args
+extract_routed $rules
 report_corners "repaired"
 report_hold_buffers "eco"
 

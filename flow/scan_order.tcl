@@ -105,7 +105,7 @@ foreach flops $chains {
     }
     set leaf_name [$leaf getName]
     if {![dict exists $leaf_arrival $leaf_name]} {
-      dict set leaf_arrival $leaf_name [clock_arrival [sta::db_to_sta_pin [$first findITerm CLK]] fast]
+      dict set leaf_arrival $leaf_name [clock_arrival [timing_pin [$first findITerm CLK]] fast]
       incr leaf_count
     }
     dict lappend leaves $leaf_name $unit
