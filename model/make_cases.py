@@ -2008,6 +2008,132 @@ def add_pair_learn_frames(builder, sensors):
     builder.checks.append(check)
 
 
+# Event FIFO under bursts
+
+# An event pixel with its row neighbours at a quarter and the rows above and below at a tenth of its
+# residual, all in its own window
+def place_event(sensor, codes, own_row, column, residual):
+    for row_step in (-1, 0, 1):
+        for column_step in (-1, 0, 1):
+            neighbour = column + column_step
+            if not 0 <= neighbour < COLUMNS:
+                continue
+            if row_step == 0 and column_step == 0:
+                value = residual
+            elif row_step == 0:
+                value = residual // 4
+            else:
+                value = residual // 10
+            sensor.set_residual(codes, own_row + 1 + row_step, neighbour, value)
+
+
+# Columns 123, 125 and 127 are decided in the same cycle
+def place_triple(sensor, codes, own_row):
+    for column, residual in ((123, 150), (125, 170), (127, 190)):
+        place_event(sensor, codes, own_row, column, residual)
+
+
+# Two events a cycle from beat first to beat last - 1, at columns 4b and 4b + 2
+def place_burst(sensor, codes, own_row, first, last, residual=160):
+    for beat in range(first, last):
+        place_event(sensor, codes, own_row, 4 * beat, residual)
+        place_event(sensor, codes, own_row, 4 * beat + 2, residual + 10)
+
+
+# Noise-free dark frames keep every offset at sixteen times the dark level, so that each placed
+# residual is exact and the events are only the placed ones. Each frame below starts right after
+# the last beat of the one before.
+def build_event_burst():
+    rng = random.Random(1919)
+    sensor = Sensor(rng)
+    builder = CaseBuilder("event_burst")
+    builder.start(tau=0x10, k=3, frames=255, learn=1)
+    preset = builder.frame(sensor.preset_codes())
+    builder.configure(preset.edge + 60, tau=0x10, k=4, learn=0)
+    builder.commit(builder.commit_time_before(preset.start + 4161, lead=100))
+
+    def quiet_edge():
+        return [halo_encode(-rng.randint(0, 6), 0) for _ in range(FRAME_ROWS)]
+
+    # Three-event cycles at every FIFO position: rows of one single and a triple step the write
+    # position by 4, then rows of two singles and a triple by 5
+    triples = []
+    for singles in ((60,), (40, 80)):
+        codes = sensor.dark_codes(noise=False)
+        for own_row in range(3, OWN_ROWS, 4):
+            for column in singles:
+                place_event(sensor, codes, own_row, column, 120)
+            place_triple(sensor, codes, own_row)
+        marks = builder.frame(codes, quiet_edge(), quiet_edge())
+        triples.append((marks, range(3, OWN_ROWS, 4)))
+
+    # evt_tready low while 15 events and the trailer fill all 16 places, released after the trailer
+    codes = sensor.dark_codes(noise=False)
+    for own_row in (5, 12, 19, 26, 33, 40):
+        place_event(sensor, codes, own_row, 20 + own_row, 130)
+    for own_row in (50, 60, 70):
+        place_event(sensor, codes, own_row, 40, 140)
+        place_event(sensor, codes, own_row, 42, 150)
+    place_triple(sensor, codes, 90)
+    full = builder.frame(codes, quiet_edge(), quiet_edge())
+    builder.ready_low(full.start + 120, full.end + 80)
+    triples.append((full, [90]))
+
+    # Bursts of two events a cycle: with evt_tready high, toggling, and rising in the middle of one
+    codes = sensor.dark_codes(noise=False)
+    place_burst(sensor, codes, 10, 10, 18)
+    place_triple(sensor, codes, 12)
+    place_burst(sensor, codes, 30, 5, 13)
+    place_triple(sensor, codes, 30)
+    place_burst(sensor, codes, 60, 4, 16)
+    place_triple(sensor, codes, 62)
+    for own_row in range(80, 120, 6):
+        place_burst(sensor, codes, own_row, 8 + own_row % 7, 12 + own_row % 7)
+        place_triple(sensor, codes, own_row)
+    toggled = builder.frame(codes, quiet_edge(), quiet_edge())
+    builder.ready_pattern(toggled.first_beat[25], toggled.first_beat[50], rng, 0.5)
+    builder.ready_pattern(toggled.first_beat[80], toggled.end + 100, rng, 0.6)
+    triples.append((toggled, [12, 30, 62] + list(range(80, 120, 6))))
+
+    # evt_tready rising in the middle of a burst
+    codes = sensor.dark_codes(noise=False)
+    for own_row in (8, 16, 24, 32):
+        place_event(sensor, codes, own_row, 70, 125)
+    place_burst(sensor, codes, 40, 12, 17)
+    place_burst(sensor, codes, 41, 22, 28)
+    place_triple(sensor, codes, 42)
+    released = builder.frame(codes, quiet_edge(), quiet_edge())
+    builder.ready_low(released.start + 100, released.first_beat[42] + 14)
+    triples.append((released, [42]))
+    builder.read(released.end + 200, ADDR_STATUS, expect=STATUS_CORE_READY | STATUS_CONFIGURED,
+                 note="no event dropped")
+
+    # Check the plan against the model: every placed triple is an event, and the three-event cycles
+    # start at every word position modulo 15 and 16
+    def check(system):
+        copy = system.copies[0]
+        events = {attempt.start: {(row, column) for row, column, _, _ in result.events}
+                  for attempt, result in copy.frames}
+        for marks, rows in triples:
+            for own_row in rows:
+                if not {(own_row, 123), (own_row, 125), (own_row, 127)} <= events.get(marks.start, set()):
+                    raise ModelError(f"{builder.name}: the frame at {marks.start} lacks the triple of "
+                                     f"own row {own_row}")
+        groups = {}
+        for position, word in enumerate(copy.fifo_words):
+            if word.kind == "event" and not word.column0:
+                groups.setdefault((word.frame, word.cycle), []).append(position)
+        starts = [positions[0] for positions in groups.values() if len(positions) == 3]
+        for modulus in (15, 16):
+            covered = {start % modulus for start in starts}
+            if len(covered) != modulus:
+                raise ModelError(f"{builder.name}: three-event cycles start at {len(covered)} of {modulus} "
+                                 f"positions modulo {modulus}")
+        print(f"  bursts: {len(starts)} three-event cycles at every position modulo 15 and 16", flush=True)
+    builder.checks.append(check)
+    return builder
+
+
 RUNS = [
     ("workload", build_workload),
     ("backpressure", build_backpressure),
@@ -2022,7 +2148,11 @@ RUNS = [
     ("dump_error", build_dump_error),
     ("overlap_rows", build_overlap_rows),
     ("pair", build_pair),
+    ("event_burst", build_event_burst),
 ]
+
+# Runs of the sign-off's extra bench, which the index and the top bench's cycle budget leave out
+EXTRA_RUNS = ("event_burst",)
 
 
 def make_run(name, build):
@@ -2099,6 +2229,7 @@ def main(argv):
         return 2
     rows = []
     top_cycles = 0
+    extra_cycles = 0
     for name, build in RUNS:
         if selected and name not in selected:
             continue
@@ -2107,12 +2238,16 @@ def main(argv):
         except ModelError as error:
             print(f"FAIL {name}: {error}", flush=True)
             return 1
+        if name in EXTRA_RUNS:
+            extra_cycles += cycles
+            continue
         rows.append((name, cycles, len(builder.commands), totals, builder.mode))
         if name != "pair":
             top_cycles += cycles
     if not selected:
         write_readme(rows)
         print(f"top bench: {top_cycles} clk cycles over {len(rows) - 1} runs (budget {CYCLE_BUDGET})", flush=True)
+        print(f"extra bench: {extra_cycles} clk cycles in {', '.join(EXTRA_RUNS)}", flush=True)
         if top_cycles > CYCLE_BUDGET:
             print("FAIL: the top bench runs exceed the cycle budget")
             return 1

@@ -24,6 +24,12 @@ model = ["tb/models/fakeram7_256x256.sv"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+# Event FIFO bursts, beside the twelve runs of the top bench
+[[extra_bench]]
+top = "lambarene_ecp_tb"
+files = ["tb/lambarene_ecp_tb.sv"]
+plusargs = ["+test=event_burst"]
+
 # Scan flops are swapped in after the floorplan and stitched after global placement
 [[inserted]]
 hold = { scan_en = 0 }
