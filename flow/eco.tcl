@@ -176,7 +176,7 @@ proc size_and_route {sizes lead remove_feeders route_args} {
 }
 
 set sizes [lmap size $::env(ECO_SRAM_BUFFERS) {[ord::get_db] findMaster $size}]
-set lead $::env(CTS_SRAM_LEAD)
+set lead $::env(ECO_SRAM_LEAD)
 set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0]
 size_and_route $sizes $lead 1 $route_args
 

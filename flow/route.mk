@@ -13,5 +13,10 @@ export ECO_HOLD_MARGIN = 6
 # Sizes that the ECO may give each SRAM's own clock buffer to set its lead
 export ECO_SRAM_BUFFERS = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL \
                           BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+# Lead that the ECO aims each SRAM at, on the middle of its registers' range
+# The clock report reads the leads on the hand-off parasitics, where they came out 1.1 to 3.8 ps above
+# the ECO's own extraction of the same wires (run 018), so the ECO aims 3 ps under the 30 ps that the
+# tree aims at.
+export ECO_SRAM_LEAD = 27
 # Slowest clock edge at a register that a resized leaf may give, at the slow corner
 export ECO_LEAF_SLEW = 52
