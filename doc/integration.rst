@@ -170,11 +170,11 @@ Scan
 ----
 
 Scan is full and muxed, with eight chains and no lockup latch. Chains 0 to 6
-hold the `clk` flops, 2,627 or 2,628 each, and chain 7 the 1,111 `pclk`
+hold the `clk` flops, 2,209 each, and chain 7 the 1,111 `pclk`
 flops. Each flop drives the next from its inverting output, so a chain
 inverts at every flop. The chains of a row run through its four copies in
 series by abutment, from `scan_in[j]` of the west copy to `scan_out[j]` of
-the east copy, so a row shifts 4 x 2,628 = 10,512 cycles. Drive both clocks
+the east copy, so a row shifts 4 x 2,209 = 8,836 cycles. Drive both clocks
 at 100 MHz from the tester and hold `scan_en` high while shifting. The flow
 writes the order of every chain, flop by flop, beside the layout
 (`scan_chains_cts.txt`), and the project's scan-shift simulation flushes

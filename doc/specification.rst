@@ -712,9 +712,9 @@ and the chip's own clock arrivals move a block's hold by a few picoseconds,
 and the 6 ps cover that without buffers at the chip level.
 
 Scan is full and muxed. Chains 0 to 6 hold the `clk` flops and chain 7 the
-`pclk` flops, with no lockup latch. Chains 0 to 6 differ in length by at
-most one flop (2,627 or 2,628), and chain 7 holds the 1,111 `pclk` flops, so
-a shift takes 2,628 cycles. Each chain starts near the west edge
+`pclk` flops, with no lockup latch. Chains 0 to 6 hold 2,209 flops each
+(15,463 in all), and chain 7 holds the 1,111 `pclk` flops, so a shift takes
+2,209 cycles. Each chain starts near the west edge
 (`scan_in[j]`) and ends near the east edge (`scan_out[j]`), and none ends on a
 synchronizer's first stage. The flops of a chain are ordered by the clock
 tree once it is built: flops of one leaf follow each other, and a step to
