@@ -5,7 +5,7 @@ LAMBARENE-ECP is delivered as a hard macro for ASAP7 that you array sixteen
 times, four copies a row in four rows, abutted east to west, with a routing
 channel between the rows. This page says what the chip must provide around
 each copy and how to time it. Ports and registers are in the interface guide.
-The figures come from the release run (run 016) unless a table says
+The figures come from the release run of release 1.1 (run 019) unless a table says
 otherwise.
 
 Abutment and pin order
@@ -145,13 +145,13 @@ shifted by the arrival that the routed tree gives at each corner:
      - TT
      - FF
    * - `clk`
-     - 282.8 ps
-     - 221.8 ps
-     - 189.8 ps
+     - 285.2 ps
+     - 221.1 ps
+     - 187.3 ps
    * - `pclk`
-     - 132.4 ps
-     - 100.9 ps
-     - 83.9 ps
+     - 125.1 ps
+     - 95.5 ps
+     - 79.8 ps
 
 Each hand-off SDC states in its header the arrival that it was built from,
 measured in OpenSTA on the views' SPEF, and the register that the sign-off
@@ -240,11 +240,11 @@ not covered by the block's sign-off.
      - Drop
      - Worst point
    * - VDD
-     - 0.572% (4.0 mV)
-     - A cell in the band, x = 152.7 um, y = 130.4 um
+     - 0.747% (5.2 mV)
+     - A lane register in the band, x = 153.3 um, y = 119.1 um
    * - VSS
-     - 0.769% (5.4 mV)
-     - A clock buffer between banks 4 and 5, x = 173.8 um, y = 186.3 um
+     - 0.847% (5.9 mV)
+     - A clock buffer between banks 4 and 5, x = 174.2 um, y = 166.3 um
 
 M7 runs north to south on a 64 nm pitch, with tracks at x = 0.016 + 0.064n
 um, 4,752 across a copy. The kit's M6 to M7 power via for a 0.288 um wire
@@ -333,29 +333,29 @@ does this for two copies with equal arrivals (`make pair-timing`):
      - Setup, FF
      - Hold, FF
    * - Halo, west copy to east, functional
-     - +469.8 ps
-     - +225.3 ps
-     - +690.2 ps
-     - +114.5 ps
+     - +544.3 ps
+     - +190.6 ps
+     - +747.9 ps
+     - +85.5 ps
    * - Halo, east copy to west, functional
-     - +471.5 ps
-     - +215.7 ps
-     - +707.8 ps
-     - +101.7 ps
+     - +506.6 ps
+     - +247.9 ps
+     - +725.5 ps
+     - +120.3 ps
    * - Scan, west copy to east, functional constraints
-     - +499.9 ps
-     - +260.3 ps
-     - +703.2 ps
-     - +136.0 ps
+     - +484.2 ps
+     - +254.1 ps
+     - +699.5 ps
+     - +128.7 ps
    * - Halo and scan, scan shift
-     - +9,305 ps or more
-     - +215.7 ps or more
-     - +9,553 ps or more
-     - +101.7 ps or more
+     - +9,384 ps or more
+     - +190.6 ps or more
+     - +9,596 ps or more
+     - +85.5 ps or more
 
 The pair is timed with both copies' `clk` pins at the same arrival. A later
 arrival at the capturing copy eats its hold slack, so keep the skew between
-the `clk` pins of abutted copies well under the 101.7 ps of the worst halo
+the `clk` pins of abutted copies well under the 85.5 ps of the worst halo
 hold path at FF.
 
 Hold inside the block is repaired to 6 ps beyond the 8 ps uncertainty, on
@@ -372,15 +372,16 @@ Known limits and open items
    * - Item
      - Status
    * - SRAM clock lead
-     - 7 of 10 SRAMs lead their input registers by 20 to 40 ps at SS; banks
-       0, 5 and 6 leave the window by up to 2.5 ps (open). Hold at every
-       SRAM input is met at FF by 11.4 ps or more.
+     - Every SRAM leads each of its input registers by 20.3 to 38.1 ps at
+       SS, inside the 20 to 40 ps window. Hold at every SRAM input is met
+       at FF by 9.0 ps or more in the sign-off timing.
    * - Starting utilization
-     - 59.6% of the L at the floorplan against 53% (open); the outline is
+     - 56.8% of the L at the floorplan against 53% (open); the outline is
        the frozen one that your array is planned on.
    * - Global routing
-     - One track of overflow on one edge before detailed routing, which
-       then ends with no violation.
+     - Three gcell edges one track over the capacity left after the
+       pin-access reserve before detailed routing, each with free tracks;
+       detailed routing ends with no violation.
    * - Liberty models
      - Functional mode only. Figures that rest on the SRAM views are
        estimates, because the SRAM views are typical only.

@@ -692,10 +692,12 @@ edge hang on one leaf buffer near that edge, close to the mean arrival.
 The registers that feed the SRAMs (the banks' shared address and write-data
 registers, and each line buffer's own) have leaves of their own, each tuned
 to the mean arrival, and a clock gate above some of them gets a tuned buffer
-of its own, so that each SRAM's registers arrive within about 15 ps of each
+of its own, so that each SRAM's registers arrive within about 14 ps of each
 other at SS. After routing, the ECO stage sizes these leaves for their group's mean
-and each SRAM's own clock buffer for a lead of 30 ps on the middle of its
-registers' range, on extracted wires.
+and each SRAM's own clock buffer for a lead on the middle of its registers'
+range, on extracted wires. It aims at 27 ps, because the hand-off
+parasitics, on which the clock report judges the window, put the leads 1 to
+4 ps above the ECO's own extraction.
 
 The flow holds the tree 5% under each target at SS, at most 332 ps of
 insertion and 76 ps of skew. The figures are taken at the nominal supply and
@@ -703,8 +705,8 @@ with the edge that the constraints' driving cell gives at `clk`. Within the
 2.5% static drop budget the buffers of the tree slow by about 3% at 0.63 V
 (an alpha-power estimate, not a characterized figure), and a slower edge
 from the chip's own tree adds to the root's delay, so a tree that just meets
-the targets here could miss them in the chip. The release run keeps 7% on
-insertion and 5% on skew.
+the targets here could miss them in the chip. The release run of release
+1.1 keeps 8% on insertion and 22% on skew.
 
 Hold is repaired after detailed routing, on extracted wires at the SS and FF
 corners, to 6 ps beyond the 8 ps uncertainty. Flat timing of abutted copies

@@ -300,6 +300,31 @@ its limit at this stage. The attempt was not kept. A second attempt would
 have to treat gates that already share a leaf, and near-critical pairs, as
 joined too.
 
+Surviving mutants
+-----------------
+
+On the new RTL the sign-off mutant check left five survivors: two in the
+packer's new logic (a level bit inverted in the room count, and the third
+event of a cycle not loaded into entry 0) and the three of release 1.0. The
+locked runs cannot change, so the model now writes one more case,
+`event_burst`, which sign-off runs as an extra bench. It fills all 16 places
+with `evt_tready` low, writes three-event cycles at every FIFO position and
+decides two events a cycle for up to 12 cycles. It catches both packer
+mutants:
+
+::
+
+   BENCH FAIL test=event_burst cycle 17302: event word 299 expected 03c5008c012a00003 received 180000007000e0003
+   BENCH FAIL test=event_burst cycle 6736: event word 60 expected 03bfe0be013900001 received 02f7807800fc00001
+
+Mutants rise from 93.3% to 96.7% of all and from 85% to 90% of control. The
+release bars count the locked runs alone. The other three were read in the
+mutated netlist, and none of them reaches a port: `write_pending` stuck at 1
+rewrites a bank word with its own data whenever no read uses the bank; line
+buffer 1's enable stuck on adds reads whose data nothing takes; and the lost
+reset of a status hold counter lets it count down during reset, which no
+status event can follow within its 6 cycles. This reading was not proved.
+
 Results
 -------
 

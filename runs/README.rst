@@ -146,3 +146,27 @@ unless the record says otherwise; before the clock tree they use ideal clocks.
      - 1 track
      - 0
      - SIGNOFF PASS, 27 passed; SRAM lead and starting utilization open; 71,385 cells
+   * - `017-area-recovery`
+     - synthesis and floorplan; the clock tree for the hold attempt
+     -
+     -
+     -
+     -
+     -
+     - 59.6% to 56.8% starting utilization; 9,531 to 7,996 um2 of standard cells synthesized
+   * - `018-closure-1.1`
+     - final (GDS), release candidate stopped in sign-off
+     - +101.1 (ECO)
+     - 0
+     - +9.0 (ECO)
+     - 3 tracks over the adjusted capacity, all with free tracks
+     - 0 (router)
+     - ECO routing fault fixed; SRAM leads 20.3 to 38.1 ps; 5,542 hold buffers
+   * - `019-release-1.1`
+     - `make signoff` from a clean checkout, release bars
+     - +106.5
+     - 0
+     - +7.9
+     - 3 tracks over the adjusted capacity, all with free tracks
+     - 0
+     - SIGNOFF PASS, 28 passed; every project check passed; starting utilization open; 44,883 cells

@@ -8,22 +8,22 @@ four pixels, finds electron events in 3 x 3 windows with its neighbours' edge
 pixels, keeps each pixel's offset, variance and event count in eight
 256 x 256 SRAM banks, and streams events and count maps out of its north edge.
 
-**Release 1.0 is commit b24dca8, and the block is not signed off.** The
-release run (run 016) gave SIGNOFF PASS from the sign-off command, with all 27 checks
-passing, and its release bars passed too; every project check passed but
-the clock report. Two items stay open in `signoff/pending`,
-each after the attempts recorded in `runs/`:
+**Release 1.1 is commit 2993c70, and the block is not signed off.** The
+release run (run 019) gave SIGNOFF PASS from the sign-off command, with all
+28 checks passing, and its release bars passed too. Every project check
+passed, the clock report included. One item stays open in `signoff/pending`:
 
-- SRAM clock lead: 7 of the 10 SRAMs lead every one of their input
-  registers by 20 to 40 ps at SS; the latest registers of banks 0, 5 and 6
-  lead by 42.5, 41.1 and 41.6 ps. The banks' 291 shared input registers
-  still spread by about 15 ps across the band, and the flow aims the lead on
-  its own extraction, which differs from the views' and sign-off's by up to
-  3 ps (four attempts, run 014).
-- Starting utilization: 59.6% of the L at the floorplan against 53%. The
-  overlap-row statistics added about 3,100 um2 of flops after the outline
-  froze, the outline is kept for the chip's array, and the line buffers have
-  too few free slots to hold them (three attempts, run 012).
+- Starting utilization: 56.8% of the L at the floorplan against 53% (59.6% in
+  release 1.0). The overlap-row statistics added about 3,100 um2 of flops
+  after the outline froze, and the outline is kept for the chip's array.
+  Release 1.1 removed the state that the design held twice and set the event
+  FIFO to 16 words. A schedule that keeps the overlap statistics in spare
+  line-buffer words needs about 2,790 flops of staging to survive frame
+  errors and would start near 54.2% (runs 012 and 017).
+
+Release 1.0 was commit b24dca8 (run 016). It still builds from its own
+commit: a clean clone of it rebuilt its final layout with the same ECO
+figures (run 019).
 
 ![Routed layout: eight banks in two rows, line buffers between them, the notch empty at the southwest](doc/images/layout.png)
 
@@ -35,78 +35,94 @@ edges.
 
 ## Targets and results
 
-Every figure comes from the release run (run 016, `make signoff` on a clean
-checkout of commit b24dca8), unless a row names another run.
+Every figure comes from the release run (run 019, `make signoff` on a clean
+checkout of commit 2993c70), unless a row names another run. Sign-off
+figures are the worst over every path, pin or point that the check covers.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 GHz | +107.6 ps (func), +390.1 ps (shift) | sign-off |
-| Hold at FF | no violation, repaired 6 ps beyond the 8 ps uncertainty | +11.4 ps (func and shift) | sign-off |
-| APB clock | 200 MHz | met (in the slack above) | sign-off |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.0 GHz | +106.5 ps (func), +391.8 ps (shift), worst register path of each mode | sign-off `slack` |
+| Hold at FF | no violation, repaired 6 ps beyond the 8 ps uncertainty | +7.9 ps (func and shift), worst path of each mode | sign-off `slack` |
+| APB clock | 200 MHz | met (in the slack above) | sign-off `slack` |
 | Throughput | 4 pixels a cycle | 4.000 pixels a cycle, back-to-back frames | bench `workload` |
-| Function | bit-exact against the model | 12 of 12 bench runs on the RTL and on both netlists from random starts; two-copy bench passes | sign-off `bench`, `gatesim`; `tb/run.sh` |
-| Clock insertion, skew at SS | at most 350 ps, 80 ps; the flow aims 5% under | 325.6 ps and 76.0 ps over every sink, SRAM pins included (`clock-report`); 282.8 ps mean, 57.6 ps over registers (sign-off) | project check, sign-off |
-| SRAM clock lead over its input registers, at SS | 20 to 40 ps | 23.0 to 42.5 ps; banks 0, 5 and 6 leave the window (open) | `clock-report` |
-| Hold buffers | as few as the clock tree allows | 8,270: 2,773 on scan inputs, 128 on SRAM inputs, 5,369 functional (18,522 in run 011) | `clock-report` |
-| Global-route overflow | none before detailed routing | 1 track on 1 edge (60 in run 011); detailed routing ends with no violation | flow log |
-| Cells | about 50,000 (estimate); at most 150,000 by the sign-off limit | 55,296 synthesized, 71,385 placed without fillers | sign-off `size`, `placement` |
-| Starting utilization inside the L | 53% | 59.6% at the floorplan (open), 62.4% routed | floorplan check |
-| SLVT share | at most 32% | 5.5% of cells | floorplan check |
+| Function | bit-exact against the model | 12 of 12 locked bench runs on the RTL and on both netlists from four start states each; the extra run `event_burst` and the two-copy bench pass on the RTL | sign-off `bench`, `gatesim`; `tb/run.sh` |
+| Clock insertion, skew at SS | at most 350 ps, 80 ps; the flow aims 5% under | 259.3 to 321.3 ps and 62.0 ps over every `clk` sink, SRAM pins included | `clock-report` |
+| SRAM clock lead over its input registers, at SS | 20 to 40 ps | 20.3 to 38.1 ps over all 10 SRAMs and every input register | `clock-report` |
+| Hold buffers | as few as the clock tree allows | 5,542: 2,305 on scan inputs, 135 on SRAM inputs, 3,102 functional (8,270 in release 1.0) | `clock-report` |
+| Global-route overflow | none before detailed routing | 3 gcell edges one track over the capacity left after the pin-access reserve, each with free tracks; detailed routing ends with no violation | flow log (run 018) |
+| Cells | about 50,000 (estimate); at most 150,000 by the sign-off limit | 44,883 synthesized (buffers and ties aside), 57,817 in the final layout without fillers | sign-off `size`, floorplan check |
+| Starting utilization inside the L | 53% | 56.8% at the floorplan (open), 59.1% routed | floorplan check |
+| SLVT share | at most 32% | 6.9% of the final layout's cells | floorplan check |
 | Routing layers | M1 to M6, nothing on M7 | 0 shapes above M6 | sign-off `routing` |
-| Static IR drop | at most 1.25% per rail | VDD 0.572%, VSS 0.769% (estimate: SRAM power is the specification's) | sign-off `ir` |
-| Power at TT, workload | none set | 78.7 mW (estimate, as above) | sign-off `power` |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations, LVS passed | sign-off `drc`, `lvs` |
-| Equivalence | netlists equal to the RTL | synthesized and routed netlists proved | sign-off `equiv`, `rtl`; `equivalence-final` |
-| Coverage | 90% of lines and branches | 98.97%, 98.48% | sign-off `coverage` |
-| Mutants | 85% of all, 70% of control | 96.7%, 90.0% | sign-off `mutants` |
-| Liberty boundary times | within 10 ps of the routed block | worst 0.8 ps (SS), 0.5 ps (TT), 0.3 ps (FF) over 1,144 times on 312 ports | `liberty-boundary` |
-| Two copies timed flat, halo and scan | setup and hold met at SS and FF | met in both modes; worst halo setup +469.8 ps (SS), worst hold +101.7 ps (halo, FF) | `pair-timing` |
+| Static IR drop | at most 1.25% per rail | VDD 0.747%, VSS 0.847%, worst point of each rail (estimate: SRAM power is the specification's) | sign-off `ir` |
+| Power at TT, workload | none set | 77.2 mW for the whole block (estimate, as above) | sign-off `power` |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations in the 149 windows of the 744 that the command drew; LVS passed on the whole layout | sign-off `drc`, `lvs` |
+| Equivalence | netlists equal to the RTL | synthesized netlist proved against the RTL and the routed one against it, with 31 threshold registers left to random runs by the command's RTL check; the project's own check proves the routed netlist equal to the RTL | sign-off `equiv`, `rtl`; `equivalence-final` |
+| Coverage | 90% of lines and branches | 98.96%, 98.46% | sign-off `coverage` |
+| Mutants | 85% of all, 70% of control | 96.7%, 90.0% with the extra run; 93.3%, 85.0% by the locked bench alone, which the release bars count | sign-off `mutants` |
+| Liberty boundary times | within 10 ps of the routed block | worst 0.9 ps (SS), 0.6 ps (TT), 0.5 ps (FF) over 1,144 times on 312 ports | `liberty-boundary` |
+| Two copies timed flat, halo and scan | setup and hold met at SS and FF | met in both modes; worst setup +484.2 ps (scan, SS), worst hold +85.5 ps (halo, FF) | `pair-timing` |
 | Outline | frozen bounding box at most 70,950 um2 | 70,947 um2 (304.128 x 233.280 um) | sign-off `goals` |
 
 ## What is closed and what is open
 
-Closed in this release:
+Closed in release 1.1:
 
-- the specification, interface guide and review table, with every finding
-  covered by a bench run or a flow run (R9 and R19, the SRAM clock lead,
-  still open);
-- the reference model, its cases and the self-checking benches, with
-  coverage and mutants, and the free-order write-back after a frame error
-  (review finding R13) covered by the bench;
-- equivalence of the synthesized and routed netlists to the RTL;
-- the routed block at 1.0 GHz with setup and hold met in both modes at every
-  corner, hold repaired after routing to 6 ps beyond the uncertainty by a
-  scripted ECO stage;
-- scan chains ordered on the clock tree, which took the hold buffers on scan
-  inputs from 14,693 to 2,773, and the scan shift through all eight chains;
-- the clock tree under its targets with 7% and 5% to spare at SS;
-- the static drop with a sparser chip feed (112 M7 tracks a copy in place of
-  448), DRC and LVS;
-- the hand-off views, with constraints that read on their own and an L-shaped
-  abstract, and their check;
-- the Liberty boundary check and two copies timed flat, on the same database
-  that the sign-off command judged.
+- the area recovery that the frozen outline allows without moving the
+  overlap statistics: the lanes select the gains and tau from the working
+  registers, the bank update read moved to stage 7, the packer's output
+  register counts as the head place, and the event FIFO holds 16 words (run
+  017); the specification states what 16 words change under back-pressure;
+- the SRAM clock lead, which every SRAM now meets over every input register
+  (run 018);
+- an ECO fault that left nets without wires when a repair round found
+  nothing to mend (run 018);
+- a review of the new schedule and of the study of the overlap statistics in
+  the line buffers (review findings R20 to R24), and an extra bench run,
+  `event_burst`, that catches two mutants of the new packer;
+- everything that release 1.0 closed: the specification, interface guide and
+  review table, the model and benches with coverage and mutants, equivalence,
+  timing in both modes at every corner with hold repaired after routing, the
+  scan chains ordered on the clock tree and shifted through all eight, the
+  clock tree under its targets (insertion 321.3 ps and skew 62.0 ps at SS, 8%
+  and 22% under), the static drop with the sparse chip feed, DRC and LVS, the
+  hand-off views and their check, the Liberty boundary check and two copies
+  timed flat, all on the same database that the sign-off command judged.
+
+The sign-off command's RTL check left 31 compare points, the tau x variance
+registers `threshold_5` of the four lanes, to 20,000 random cycles. The
+project's `equivalence-final` check proves the routed netlist equal to the
+RTL at every output from reset, with `scan_en` held low, and `make
+equivalence` does the same for the synthesized netlist, so both cover those
+registers.
 
 Open:
 
-- SRAM clock lead and starting utilization, as above (`signoff/pending`).
-- Global routing still overflows by one track on one edge before detailed
-  routing, over the mouth of the channel between banks 0 and 1, after six
-  changes that took it down from 60 (run 014). Detailed routing ends clean.
-- 5,369 hold buffers sit on functional paths, mostly register to register
-  between stages under different clock gates; that class was not cured at
-  its cause (run 014).
-- Three mutants survive (`bank_scheduler` `write_pending` after a write, the
-  enable of line buffer 1 without a window read, and the reset of one status
-  hold counter in `event_packer`). None reaches a port under any input that
-  the specification allows (run 011). A bench monitor at the SRAM pins
-  caught the first two, but it binds into the design, which the sign-off
-  command's design check refuses, so it was taken out.
+- Starting utilization, as above (`signoff/pending`).
+- Global routing ends with three gcell edges one track over the capacity
+  left after the quarter of M2 to M4 kept for pin access. Each of them still
+  has free tracks, and detailed routing ends clean. Six changes to the
+  route did not remove the last edge (run 018).
+- 3,102 hold buffers sit on functional paths, most between pipeline stages
+  under different clock gates. The cause is the clock path that two
+  neighbouring gates do not share, about 128 ps on each side, which the 5%
+  derates turn into about 13 ps of hold. One attempt, grouping such gates on
+  shared buffers, took 364 of them away at the clock tree but raised skew and
+  insertion and pushed SRAM leads out, so it was not kept (run 017).
+- The lanes' change is not proved equal to release 1.0. The sequential
+  equivalence checker gave no answer within 2,400 s. Both netlists of 1.1 are
+  proved equal to the 1.1 RTL, every bench run passes, and a variant one cycle
+  early fails 7 runs (run 017).
+- Three mutants survive: `bank_scheduler` `write_pending` stuck after a
+  write, the enable of line buffer 1 without a window read, and the reset of
+  one status hold counter in `event_packer`. By reading the mutated logic
+  none of them reaches a port (run 017); this was not proved.
+- The study of the overlap statistics in the line buffers exists on paper
+  only (specification, Overlap statistics in the spare words).
 
 The sign-off command's release bars (`signoff run ... --release`) passed on
-the release build, 28 checks, with `record` within 2% of `runs/signoff.csv`.
-They judge the command's own checks only, not the project's rows in
-`signoff/pending`, which stay open.
+the release build: BARS_FIGURES. They judge the command's own checks only,
+not the project's row in `signoff/pending`, which stays open.
 
 Tools: the `signoff` command is the project's sign-off and is needed to run
 `make signoff`; `tools/README.rst` names the synthesis, layout, simulation
