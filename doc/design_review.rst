@@ -93,7 +93,8 @@ run or flow run that shows the fix working. Where a run has not met the fix yet,
      - Sign-off `ir` with sources only at the via stacks (run 006: 2.68% and
        2.79% with feeds on every second M6 strap pair; run 010: 0.78% and
        0.73% on the grid now built; run 013: 0.87% and 0.92% with the
-       sparser stacks; release run 016: 0.57% and 0.77% on its floorplan).
+       sparser stacks; release run 016: 0.57% and 0.77% on its floorplan;
+       release run 019: 0.75% and 0.85%).
    * - R8
      - high
      - Halo and scan ports with a single 0.5 ns delay let each copy assume
@@ -104,7 +105,7 @@ run or flow run that shows the fix working. Where a run has not met the fix yet,
        buffer near the mean arrival.
      - Constraints `func.sdc` (minimum 0 on halo and scan ports);
        `make pair-timing`, two routed copies timed flat at SS and FF in both
-       modes: worst hold +81.8 ps (scan, FF).
+       modes: worst hold +85.5 ps (halo, FF) in release run 019.
    * - R9
      - medium
      - SRAMs need 50 ps of hold. Clocked up to 80 ps after the registers that
@@ -113,11 +114,10 @@ run or flow run that shows the fix working. Where a run has not met the fix yet,
        inside the 80 ps skew window; their inputs have over 500 ps of setup
        to spare.
      - `make clock-report` (SRAM leads at each corner, hold buffers per
-       stage sorted by what they serve). In the release run (run 016) 7 of 10
-       SRAMs lie inside the window over every input register, and banks 0, 5
-       and 6 leave it by 2.5, 1.1 and 1.6 ps (open); 128 hold buffers sit on
-       SRAM inputs, and hold at the SRAM pins is met at FF by 11.4 ps or
-       more.
+       stage sorted by what they serve). In the release run of release 1.1
+       (run 019) every SRAM lies inside the window over every input register,
+       at 20.3 to 38.1 ps; 135 hold buffers sit on SRAM inputs, and hold at
+       the SRAM pins is met at FF by 9.0 ps or more.
    * - R10
      - medium
      - Registering every bank and line-buffer bus at both ends costs about
@@ -244,8 +244,9 @@ run or flow run that shows the fix working. Where a run has not met the fix yet,
      - Project check `clock-report` on the routed layout. The registers
        that feed one SRAM spread by 23 to 30 ps in run 011 and by 16 ps in
        the release run, after they got leaves of their own and the ECO stage
-       sized them on the routed tree; banks 0, 5 and 6 still leave the
-       window by up to 2.5 ps (open, runs 014 and 016).
+       sized them on the routed tree, and by 14 ps in release 1.1, where the
+       ECO aims 3 ps low for the hand-off parasitics and every SRAM lies
+       inside the window (runs 018 and 019).
    * - R20
      - medium
      - The interface guide sets the event FIFO depth to the value in the

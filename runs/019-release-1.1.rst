@@ -45,7 +45,25 @@ which proves the routed netlist equal to the RTL at every output.
 Release bars
 ------------
 
-BARS_SECTION
+`signoff run signoff/lambarene_ecp.toml --release -j 6` on the same build,
+from 19:34 to 20:14, beside the project checks:
+
+::
+
+   PASS  lock, placement, size, design, structure, grid, lvs, crossings,
+         macros, equiv, coverage, bench, power, routing, electrical,
+         parasitics, slack, corners, rtl, exceptions, constrained, clocks,
+         sdc, gatesim, ir, drc, mutants, goals, record
+   SIGNOFF PASS lambarene_ecp: 29 passed; not applicable: frozen, antenna,
+         rebuilt, levels, faults
+
+`record` compared the run's 18 figures with those just written to
+`runs/signoff.csv` and found all within 2%. At a release the mutant check
+counts the locked runs alone, 93.3% of all and 85% of control, with the two
+packer mutants that `event_burst` catches among the survivors. The release
+bars judge the command's own checks; the project's row in `signoff/pending`
+(starting utilization) is outside them and stays open, so the block is
+released but not signed off.
 
 Timing excerpts
 ---------------

@@ -121,8 +121,10 @@ Open:
   only (specification, Overlap statistics in the spare words).
 
 The sign-off command's release bars (`signoff run ... --release`) passed on
-the release build: BARS_FIGURES. They judge the command's own checks only,
-not the project's row in `signoff/pending`, which stays open.
+the release build, 29 checks, with `record` within 2% of `runs/signoff.csv`
+and mutants at 93.3% and 85% by the locked bench alone (run 019). They judge
+the command's own checks only, not the project's row in `signoff/pending`,
+which stays open.
 
 Tools: the `signoff` command is the project's sign-off and is needed to run
 `make signoff`; `tools/README.rst` names the synthesis, layout, simulation
