@@ -9,12 +9,9 @@ type that has a scan twin. With the planned FIFO depth of 24 the netlist had
 The requirements accept a depth from 16 to 31 and ask for the value that
 comes nearest the planned 50,000 cells. Each FIFO word costs about 280 cells,
 so even 31 words stay under the plan. `EVENT_FIFO_DEPTH` was therefore set to
-31, which gave:
-
-::
-
-   [FLOW-040] 38115 cells, 11429 of them registers, area 31182.5; the clock of
-   1000 ps is missed by 9 ps, by an estimate of the layout
+31, which gave 38,115 cells, 11,429 of them registers, and 31,182.5 um2, with
+the clock missed by 9 ps by the synthesis estimate of the layout (Tools,
+section Log excerpts).
 
 .. list-table::
    :header-rows: 1

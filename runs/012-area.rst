@@ -169,23 +169,16 @@ stage earlier, while the beat is in stage 2, and register the gain and tau
 once. This keeps the frame boundary exact: the working registers change at
 the edge that brings the first beat of the new frame into stage 2. It
 removes 1,056 flops and adds 64, and saves 388.4 um2 in synthesis and 461 um2
-at the floorplan.
-
-::
-
-   before: [FLOW-040] 55306 cells, 19501 of them registers, area 34581.2
-   after:  [FLOW-040] 51292 cells, 18509 of them registers, area 34192.8
+at the floorplan. Synthesis went from 55,306 cells, 19,501 of them
+registers, and 34,581.2 um2 to 51,292 cells, 18,509 registers and
+34,192.8 um2 (Tools, section Log excerpts).
 
 The bench passes (13 of 13 runs), and the new netlist is proved equal to its
 own RTL (`make equivalence`). The equivalence checker was also run on the new
 netlist against the RTL reference of commit 6412f20, twice, and gave no
-answer either time:
-
-::
-
-   diagnosis: no trace: runs made paired registers differ, but no port showed it
-   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation
-   used up its share at 2145 s
+answer either time. It spent its budget, 2,145 s, without finding a relation
+between the registers, and found no trace in which a port differed (Tools,
+section Log excerpts).
 
 No port showed a difference, but the change is not proved equal to the old
 RTL. It was not merged: it leaves the target missed by 5.9 points, and it

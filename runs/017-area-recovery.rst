@@ -190,12 +190,9 @@ selects one cycle early fails 7 of the 13 bench runs (`halo`, `array_end`,
 
 The netlist of the lanes' change was also compared with the RTL of release
 1.0 by the sequential equivalence checker, with a budget of 2,400 s. It gave
-no answer:
-
-::
-
-   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1804 s
-   diagnosis: no trace: runs made paired registers differ, but no port showed it
+no answer. It spent its search budget after 1,804 s without a relation
+between the registers, and found no trace in which a port differed (Tools,
+section Log excerpts).
 
 The change is therefore not proved equal to release 1.0. Every bench run
 passes on it, each netlist of this release is proved equal to its own RTL,

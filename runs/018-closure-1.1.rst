@@ -11,13 +11,9 @@ fault in the ECO stage, the SRAM clock leads and the global-route overflow.
 ECO stage left nets without wires
 ---------------------------------
 
-The first build stopped in the final report:
-
-::
-
-   [WARNING RCX-0570] Net sram_group_1_gate_4_clock is open: its metal does not reach all its pins.
-   ...
-   [ERROR RCX-0577] 17 faults of the layout; no parasitics are kept.
+The first build stopped in the final report, whose extraction found 17 nets
+whose metal did not reach all their pins, `sram_group_1_gate_4_clock` among
+them, and kept no parasitics (Tools, section Log excerpts).
 
 The ECO sizes the SRAM input leaves and each SRAM's clock buffer in two
 passes, takes the wires off the nets whose pins moved, and leaves their
@@ -79,12 +75,8 @@ the low end is 0.3 ps. Insertion and skew barely moved (321.3 ps, and 62.0 to
 Global-route overflow
 ---------------------
 
-Global routing ends with three gcell edges one track over:
-
-::
-
-   [INFO GRT-9038] Overflow: 3 tracks on 3 gcell edges, 0 edges short of tracks.
-   [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
+Global routing ends with three gcell edges one track over, and no edge short
+of tracks (Tools, section Log excerpts).
 
 The capacity is the one left after the quarter of M2 to M4 that the flow
 keeps for pin access, and every one of these edges still has free tracks.
