@@ -551,7 +551,8 @@ and B change places after every complete frame. Words 13 to 15 leave the
 lanes in frame row 2, where A is busy in every cycle and B still holds the
 old copy, which must stay until own row 0's windows are decided. They are
 held until frame row 3 (576 flops). With that, the schedule holds for
-complete frames back to back. It fails after frame errors, in four cases:
+complete frames back to back. It fails in four cases, three of them after
+frame errors:
 
 - The update of a column counts only once own row 0's window in that column
   is decided, in frame row 2. The new word is written before that, so each

@@ -109,14 +109,47 @@ The specification now works out this schedule (Overlap statistics in the
 spare words). The top set is updated while frame row 1 passes the
 line-buffer stage, with copies that alternate between the macros, and the
 bottom set uses the odd cycles of frame row 129. For complete frames back to
-back it fits, once words 13 to 15 of the top set are held for a row. Frame
-errors break it in four cases: an error inside frame row 2 splits the top set
+back it fits, once words 13 to 15 of the top set are held for a row. Four
+cases break it, three of them after frame errors: an error inside frame row 2 splits the top set
 between the macros; an error in frame row 1 or in an even frame row of 4 or
 more leaves it in the next frame's A; an odd gap before frame row 0 puts
 words 0 to 2 on busy cycles; and a frame that starts on the error position
 of the frame before reads words 0 to 3 while that frame's last row is
 written into the set's macro. Covering them takes about 1,550 flops for the
 top set and 1,240 for the bottom set, against 6,144 flops of statistics.
+
+The slots that the top set would take in each word, by the frame row at the
+line-buffer stage (A holds the frame's even rows and B its odd rows; g is the
+number of idle cycles before frame row 0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 38 28
+
+   * - Access
+     - Cycle at the line-buffer stage
+     - Macro
+   * - Correction read, words 4 to 15
+     - odd beat 2w - 7 of frame row 0
+     - B, because A is written
+   * - Correction read, words 0 to 3
+     - beat 25 + 2w + g of the row before, or one cycle early
+     - B
+   * - Frame row 0 word for the update
+     - either beat of frame row 1
+     - A
+   * - Old statistics
+     - even beat of frame row 1
+     - B, its only free slot there
+   * - New statistics, words 0 to 12
+     - beat 2w + 6 of frame row 1, or the odd beat after it
+     - A
+   * - New statistics, words 13 to 15
+     - odd beats of frame row 3
+     - A
+
+The specification has the free slots of every frame row and idle cycle
+(Line-buffer access slots) and the bottom set's schedule.
 
 The estimated net is about 1,550 um2 at the floorplan, which would take
 release 1.1 from 56.8% to about 54.2%. Reaching 53% needs the staging to
