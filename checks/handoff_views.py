@@ -17,6 +17,7 @@ SLACK_LIMIT_PS = 0.5
 EDGES = ("west", "east", "north", "south", "notch_north", "notch_east")
 SIGNOFF_WORDS = ("/opt/signoff", "at_mean_arrival", "mean_clock_arrival", "source ")
 MESSAGE = re.compile(r"warning|error", re.IGNORECASE)
+MODE_NOTES = {"func": "Functional mode", "shift": "Scan shift mode"}
 
 
 def read_outline(path):
@@ -79,8 +80,9 @@ def read_lef(path, design):
 
 
 def read_liberty(path, design):
-    """Ports {name: (direction, range or None)} and supply pins of the model's cell"""
+    """Ports {name: (direction, range or None)}, supply pins, library name and library comment of the model"""
     bus_types = {}
+    library = {}
     ports = {}
     supplies = set()
     stack = []
@@ -98,7 +100,9 @@ def read_liberty(path, design):
                 raise CheckError(f"{path} closes a group that is not open")
             group, name, attributes = stack.pop()
             parents = [entry[0] for entry in stack]
-            if group == "type" and parents == ["library"]:
+            if group == "library" and not parents:
+                library = {"name": name, "comment": attributes.get("comment", "")}
+            elif group == "type" and parents == ["library"]:
                 bus_types[name] = (int(attributes["bit_from"]), int(attributes["bit_to"]))
             elif group == "cell" and name != design:
                 raise CheckError(f"{path} models cell {name}, not {design}")
@@ -117,7 +121,9 @@ def read_liberty(path, design):
             stack[-1][2][match.group(1)] = match.group(2).strip()
     if stack:
         raise CheckError(f"{path} ends inside group {stack[-1][0]}")
-    return ports, supplies
+    if not library:
+        raise CheckError(f"{path} has no library group")
+    return ports, supplies, library["name"], library["comment"]
 
 
 def read_netlist(path, design):
@@ -330,6 +336,8 @@ def main():
     parser.add_argument("--sta", required=True, help="command that runs an OpenSTA script")
     parser.add_argument("--lef", help="abstract to check in place of the folder's")
     parser.add_argument("--pins", help="pin order file to check in place of the folder's")
+    parser.add_argument("--model", action="append", default=[], metavar="MODE_CORNER=FILE",
+                        help="Liberty model to check in place of the folder's")
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE_CORNER=FILE",
                         help="constraints to check in place of the folder's")
     parser.add_argument("--signoff-sdc", action="append", default=[], metavar="MODE=FILE",
@@ -357,7 +365,13 @@ def main():
             if key not in sdc_paths:
                 raise CheckError(f"--sdc names {key}, which is no mode and corner of the run")
             sdc_paths[key] = path
-        models = {corner: view(f"_{corner}.lib") for corner in corners}
+        models = {(mode, corner): view(f"_{mode}_{corner}.lib") for mode in args.mode for corner in corners}
+        for entry in args.model:
+            key, _, path = entry.partition("=")
+            mode, _, corner = key.rpartition("_")
+            if (mode, corner) not in models:
+                raise CheckError(f"--model names {key}, which is no mode and corner of the run")
+            models[(mode, corner)] = path
         spefs = {corner: view(f"_{corner}.spef") for corner in corners}
         signoff_sdcs = dict(entry.partition("=")[::2] for entry in args.signoff_sdc)
         if "budgets" in parts and set(signoff_sdcs) != set(args.mode):
@@ -377,11 +391,18 @@ def main():
             netlist = read_netlist(netlist_path, design)
             views = {"LEF": group_bits({name: direction for name, (direction, _) in lef_pins.items()}),
                      "pin order file": group_bits({name: direction for _, _, name, direction, _ in order})}
-            for corner, path in models.items():
-                ports, supplies = read_liberty(path, design)
-                views[f"{corner} Liberty"] = ports
+            for (mode, corner), path in models.items():
+                label = f"{mode} {corner} Liberty"
+                ports, supplies, library, comment = read_liberty(path, design)
+                views[label] = ports
                 if supplies != lef_supplies:
-                    failures.append(f"{corner} Liberty supplies {sorted(supplies)} differ from the LEF's {sorted(lef_supplies)}")
+                    failures.append(f"{label} supplies {sorted(supplies)} differ from the LEF's {sorted(lef_supplies)}")
+                if library != f"{design}_{mode}_{corner}":
+                    failures.append(f"{label} {path} is library {library}, not {design}_{mode}_{corner}")
+                notes = [note for note in MODE_NOTES.values() if comment.startswith(note)]
+                if notes != [MODE_NOTES.get(mode)]:
+                    failures.append(f"{label} comment does not begin with \"{MODE_NOTES.get(mode)}\": "
+                                    f"{comment[:60] or 'no comment'}")
             listed = [name for _, _, name, _, _ in order]
             if len(listed) != len(set(listed)):
                 failures.append("the pin order file lists a pin twice")

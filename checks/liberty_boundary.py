@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Liberty models against the routed block at each corner"""
+"""Liberty models against the routed block in each mode and at each corner"""
 
 import argparse
 import os
@@ -80,7 +80,7 @@ def run_side(timer, script, env, log):
             return f"timed out after {TIMEOUT_S} s, see {log}"
     if result.returncode != 0:
         return f"exit {result.returncode}, see {log}"
-    say(f"{env['BOUNDARY_SIDE']} {env['BOUNDARY_CORNER']} timed in {time.time() - start:.0f} s")
+    say(f"{env['BOUNDARY_SIDE']} {env['BOUNDARY_MODE']} {env['BOUNDARY_CORNER']} timed in {time.time() - start:.0f} s")
     return None
 
 
@@ -147,61 +147,74 @@ def main():
     parser.add_argument("--limit", type=float, required=True, help="largest difference allowed, in ps")
     parser.add_argument("--clocks", choices=("propagated", "ideal"), default="propagated",
                         help="ideal only for a layout without a clock tree")
+    parser.add_argument("--mode", action="append", required=True, choices=("func", "shift"),
+                        help="constraint mode, whose model and constraints the views folder holds")
     parser.add_argument("--corner", nargs=2, action="append", required=True, metavar=("NAME", "LIBS"),
                         help="corner and its cell libraries, separated by spaces")
-    parser.add_argument("--model", action="append", default=[], metavar="CORNER=LIB",
+    parser.add_argument("--model", action="append", default=[], metavar="MODE_CORNER=LIB",
                         help="model to check in place of the one in the views folder")
     args = parser.parse_args()
 
+    runs = [f"{mode}_{corner}" for mode in args.mode for corner, _ in args.corner]
     models = dict(item.split("=", 1) for item in args.model)
+    unknown = sorted(set(models) - set(runs))
+    if unknown:
+        raise SystemExit(f"liberty-boundary: FAIL --model names {', '.join(unknown)}, which is no mode and corner of the run")
     os.makedirs(args.out, exist_ok=True)
-    sdc = os.path.join(args.views, f"{args.design}_func_model.sdc")
     netlist = os.path.join(args.views, f"{args.design}.v")
     failed = False
-    for corner, libs in args.corner:
-        model = models.get(corner, os.path.join(args.views, f"{args.design}_{corner}.lib"))
-        spef = os.path.join(args.views, f"{args.design}_{corner}.spef")
-        missing = [path for path in [sdc, netlist, model, spef] + libs.split() if not os.path.isfile(path)]
-        if missing or not libs.split():
-            say(f"FAIL {corner} missing input {' '.join(missing) or 'cell libraries'}")
-            failed = True
-            continue
-        say(f"{corner} model {model}")
-
-        # Time the block and the model
-        wrapper = os.path.join(args.out, f"{corner}_wrapper.v")
-        say(f"{corner} wrapper {wrapper} with {write_wrapper(model, args.design, wrapper)} ports")
-        tables = {}
-        for side in ("block", "model"):
-            env = dict(os.environ, BOUNDARY_SIDE=side, BOUNDARY_CORNER=corner, DESIGN_NAME=args.design,
-                       BOUNDARY_LIBS=libs, BOUNDARY_NETLIST=netlist, BOUNDARY_SPEF=spef, BOUNDARY_MODEL=model,
-                       BOUNDARY_WRAPPER=wrapper, BOUNDARY_SDC=sdc, BOUNDARY_CLOCKS=args.clocks,
-                       BOUNDARY_REBASED=os.path.join(args.out, f"{corner}_unclocked.txt"),
-                       BOUNDARY_REPORT=os.path.join(args.out, f"{corner}_{side}.txt"))
-            error = run_side(args.timer, args.script, env, os.path.join(args.out, f"{corner}_{side}.log"))
-            if error:
-                say(f"FAIL {corner} {side} timing: {error}")
+    summary = []
+    for mode in args.mode:
+        sdc = os.path.join(args.views, f"{args.design}_{mode}_model.sdc")
+        for corner, libs in args.corner:
+            name = f"{mode}_{corner}"
+            label = f"{mode} {corner}"
+            model = models.get(name, os.path.join(args.views, f"{args.design}_{name}.lib"))
+            spef = os.path.join(args.views, f"{args.design}_{corner}.spef")
+            missing = [path for path in [sdc, netlist, model, spef] + libs.split() if not os.path.isfile(path)]
+            if missing or not libs.split():
+                say(f"FAIL {label} missing input {' '.join(missing) or 'cell libraries'}")
                 failed = True
-                break
-            tables[side] = read_table(env["BOUNDARY_REPORT"])
-        if len(tables) < 2:
-            continue
+                continue
+            say(f"{label} model {model}, constraints {sdc}")
 
-        # Compare port by port
-        failures, compared, worst, unchecked = compare(tables["block"], tables["model"], args.limit)
-        for failure in failures:
-            say(f"FAIL {corner} {failure}")
-        say(f"{corner} {compared} times compared on {len(tables['block'])} ports, worst difference "
-            f"{worst[0]:+.1f} ps at {worst[1] or 'none'}")
-        if unchecked:
-            say(f"{corner} no time at {', '.join(unchecked)}, so not checked")
-        if compared == 0:
-            say(f"FAIL {corner} no time was compared")
-            failed = True
-        if failures:
-            failed = True
+            # Time the block and the model
+            wrapper = os.path.join(args.out, f"{name}_wrapper.v")
+            say(f"{label} wrapper {wrapper} with {write_wrapper(model, args.design, wrapper)} ports")
+            tables = {}
+            for side in ("block", "model"):
+                env = dict(os.environ, BOUNDARY_SIDE=side, BOUNDARY_MODE=mode, BOUNDARY_CORNER=corner,
+                           DESIGN_NAME=args.design, BOUNDARY_LIBS=libs, BOUNDARY_NETLIST=netlist, BOUNDARY_SPEF=spef,
+                           BOUNDARY_MODEL=model, BOUNDARY_WRAPPER=wrapper, BOUNDARY_SDC=sdc, BOUNDARY_CLOCKS=args.clocks,
+                           BOUNDARY_REBASED=os.path.join(args.out, f"{name}_unclocked.txt"),
+                           BOUNDARY_REPORT=os.path.join(args.out, f"{name}_{side}.txt"))
+                error = run_side(args.timer, args.script, env, os.path.join(args.out, f"{name}_{side}.log"))
+                if error:
+                    say(f"FAIL {label} {side} timing: {error}")
+                    failed = True
+                    break
+                tables[side] = read_table(env["BOUNDARY_REPORT"])
+            if len(tables) < 2:
+                continue
 
-    say("not checked: the shift mode, slews at the outputs, pin capacitances, clock insertion and pulse-width "
+            # Compare port by port
+            failures, compared, worst, unchecked = compare(tables["block"], tables["model"], args.limit)
+            for failure in failures:
+                say(f"FAIL {label} {failure}")
+            say(f"{label} {compared} times compared on {len(tables['block'])} ports, worst difference "
+                f"{worst[0]:+.1f} ps at {worst[1] or 'none'}")
+            if unchecked:
+                say(f"{label} no time at {', '.join(unchecked)}, so not checked")
+            if compared == 0:
+                say(f"FAIL {label} no time was compared")
+                failed = True
+            if failures:
+                failed = True
+            summary.append(f"{label} {worst[0]:+.1f} ps")
+
+    if summary:
+        say(f"worst difference of each model: {', '.join(summary)}")
+    say("not checked: slews at the outputs, pin capacitances, clock insertion and pulse-width "
         "arcs, each table away from zero input slew and the constraints' output loads, and the latency-free bound "
         "on the reset pins, which are compared from the clock edge")
     say("FAIL" if failed else f"PASS, every boundary time within {args.limit:g} ps")

@@ -18,7 +18,7 @@ if {$side eq "block"} {
 }
 puts "liberty-boundary: $side read"
 
-# Constrain the functional mode against the clock edge at the clock pins
+# Constrain the mode against the clock edge at the clock pins
 # Port delays then count from the pin, as at the chip, and not from the mean register arrival,
 # which the model can't see.
 set ::clock_tree_built 0

@@ -298,30 +298,142 @@ Hand-off views
    * - `lambarene_ecp.v`
      - The routed netlist, for flat timing, gate-level simulation and the
        chip's LVS
-   * - `lambarene_ecp_{ss,tt,ff}.lib`
-     - Timing models of the functional mode (`scan_en` low), for timing the
-       chip with the block as a cell. No port path runs through an SRAM, but
-       the FF model's minimum period rests on an SRAM path, whose view is
-       typical only, so that figure is an estimate
+   * - `lambarene_ecp_func_{ss,tt,ff}.lib`
+     - Timing models of the functional mode (`scan_en` low, `clk` at 1.0 GHz,
+       `pclk` at 200 MHz), for timing the chip with the block as a cell
+   * - `lambarene_ecp_shift_{ss,tt,ff}.lib`
+     - Timing models of the scan shift mode (`scan_en` high, both clocks at
+       100 MHz), for timing the chip's scan shift
    * - `lambarene_ecp_{ss,tt,ff}.spef`
      - Extracted parasitics of each corner, for flat timing
    * - `lambarene_ecp_{func,shift}_{ss,tt,ff}.sdc`
      - Constraints of each mode at each corner, for timing the block alone
        or flat; they need propagated clocks on the routed tree
 
-The Liberty models hold the functional mode only. To time scan shift, read
-the routed netlist with the SPEF and the shift constraints of the same
-corner; the project's evidence for shift between copies is the flat timing
-of two copies below.
+Each model holds one mode at one corner, and its header comment and library
+``comment`` say which. Read the functional models in the chip's functional
+scenarios and the shift models in its shift scenarios, never both in one
+scenario, because both define the cell `lambarene_ecp`. Every model is
+written from the same routed database and SPEF as the netlist, with the
+mode's constraints and without input drivers, so the chip's own drivers
+count once. No port arc passes through an SRAM, and the minimum period of
+every model comes from a register path. The typical-only SRAM views enter
+only as load on the clock tree. The setup and hold arcs hold the block's 5%
+derates, while the clock-to-output arcs are nominal, so set the same derates
+on cell delays at the chip. Time the models with propagated clocks, as the
+next section explains.
+
+Scan shift across an abutment
+-----------------------------
+
+In shift the east copy's `scan_in[j]` is driven by the west copy's
+`scan_out[j]` through the abutted pins, with no wire between them. The chip
+times this path from the two shift models of the corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Copy
+     - Pin
+     - Arcs read
+   * - West
+     - `scan_out[j]`
+     - Clock to output from `clk` (rising edge) for chains 0 to 6 and from
+       `pclk` for chain 7, late for setup and early for hold, at the load of
+       the east copy's `scan_in[j]` pin capacitance
+   * - East
+     - `scan_in[j]`
+     - `setup_rising` and `hold_rising` against the same clock
+
+Setup slack is the shift period less the setup uncertainty, the late
+clock-to-output delay and the setup arc. Hold slack is the early
+clock-to-output delay less the hold arc and the 8 ps hold uncertainty. Both
+arcs count from the clock pins, so any skew that the chip's tree puts
+between the two copies' clock pins adds to or takes from these slacks.
+
+Set propagated clocks on the chip even before its own clock tree exists.
+Each model carries its clock insertion as clock tree path arcs, and with
+ideal clocks the timer removes that insertion from both ends. In run 020
+that made the worst hold at SS 326.9 ps instead of 254.1 ps, which is
+72.8 ps too optimistic, and moved the worst setup by 20.4 ps.
+
+The figures below come from run 020. A netlist `abut.v` instantiated the
+block twice, as `u_west` and `u_east`, with shared `clk`, `pclk` and
+`scan_en`, and `u_west/scan_out[j]` joined to `u_east/scan_in[j]`. OpenSTA
+timed it on the shift model of each corner, with zero slew at the clock pins:
+
+.. code-block:: tcl
+
+    read_liberty lambarene_ecp_shift_ss.lib
+    read_verilog abut.v
+    link_design abut
+    create_clock -name clk -period 10000 [get_ports clk]
+    create_clock -name pclk -period 10000 [get_ports pclk]
+    set_clock_uncertainty -setup 30 [get_clocks clk]
+    set_clock_uncertainty -setup 150 [get_clocks pclk]
+    set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
+    set_timing_derate -early 0.95 -cell_delay
+    set_timing_derate -late 1.05 -cell_delay
+    set_case_analysis 1 [get_ports scan_en]
+    set_propagated_clock [all_clocks]
+    report_checks -through [get_pins u_east/scan_in[*]] -path_delay min_max
+
+.. list-table:: Worst scan path across the abutment in shift, from the models and flat (run 020)
+   :header-rows: 1
+   :widths: 12 10 12 18 16 16 16
+
+   * - Corner
+     - Check
+     - Chain
+     - West `scan_out`
+     - East `scan_in` arc
+     - Slack, models
+     - Slack, flat
+   * - SS
+     - Setup
+     - 7 (`pclk`)
+     - 464.6 ps late
+     - setup 1.7 ps
+     - +9,383.7 ps
+     - +9,384.0 ps
+   * - SS
+     - Hold
+     - 6 (`clk`)
+     - 432.9 ps early
+     - hold 170.9 ps
+     - +254.1 ps
+     - +254.1 ps
+   * - FF
+     - Setup
+     - 7 (`pclk`)
+     - 267.4 ps late
+     - setup -12.9 ps
+     - +9,595.5 ps
+     - +9,596.0 ps
+   * - FF
+     - Hold
+     - 5 (`clk`)
+     - 271.5 ps early
+     - hold 134.8 ps
+     - +128.7 ps
+     - +128.7 ps
+
+The flat column is the worst scan path of two copies timed flat with both
+netlists and their SPEF, as described below, on the same views. The models
+agree with it to within 0.5 ps. Setup in shift has more than 9 ns to spare,
+so hold and the skew between the copies' clock pins are what the chip must
+watch. Hold at FF leaves 128.7 ps for that skew.
 
 What the chip must time flat
 ----------------------------
 
 The halo and scan paths cross the abutment in one register-to-register
-cycle, and no Liberty model holds both ends. Time every pair of abutted
-copies flat, with both netlists and their SPEF, at SS and FF, in both modes,
-with the clock arrival that the chip gives each copy's `clk` pin. The project
-does this for two copies with equal arrivals (`make pair-timing`):
+cycle, and no single Liberty model holds both ends. Besides timing them from
+two models as above, time every pair of abutted copies flat, with both
+netlists and their SPEF, at SS and FF, in both modes, with the clock arrival
+that the chip gives each copy's `clk` pin. The project does this for two
+copies with equal arrivals (`make pair-timing`):
 
 .. list-table:: Two copies timed flat, release run (worst slack of each kind)
    :header-rows: 1
@@ -383,8 +495,8 @@ Known limits and open items
        pin-access reserve before detailed routing, each with free tracks;
        detailed routing ends with no violation.
    * - Liberty models
-     - Functional mode only. Figures that rest on the SRAM views are
-       estimates, because the SRAM views are typical only.
+     - One model per mode and corner. Figures that rest on the SRAM views
+       are estimates, because the SRAM views are typical only.
    * - Power and drop
      - The SRAM power is the specification's estimate, so the total power
        and the drop are estimates.

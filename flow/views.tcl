@@ -1,6 +1,10 @@
-# Timing views of one corner
+# Timing views of one mode and corner
 
 set corner $::env(VIEWS_CORNER)
+set mode $::env(HANDOFF_MODE)
+if {$mode ni {func shift}} {
+  error "views: unknown mode $mode"
+}
 set views_dir $::env(VIEWS_DIR)
 set design $::env(DESIGN_NAME)
 
@@ -9,16 +13,24 @@ foreach lib $::env(VIEWS_LIBS) {
   read_liberty $lib
 }
 read_db $::env(VIEWS_DB)
-puts "views: $corner read $::env(VIEWS_DB)"
+puts "views: $mode $corner read $::env(VIEWS_DB)"
 
-# Extract the routed wires, or estimate them before routing
+# Extract the routed wires, estimate them before routing, or read back the SPEF of the corner
 # Views from an earlier stage are only a first look, and before the clock tree their clocks stay ideal.
 set stage $::env(VIEWS_STAGE)
 if {$stage ni {placed cts routed}} {
   error "views: unknown stage $stage"
 }
 set spef_file $views_dir/${design}_$corner.spef
-if {$stage eq "routed"} {
+set parasitics $::env(VIEWS_PARASITICS)
+if {$parasitics ni {write read}} {
+  error "views: unknown parasitics step $parasitics"
+}
+if {$parasitics eq "read"} {
+  if {![file exists $spef_file]} {
+    error "views: $spef_file is missing"
+  }
+} elseif {$stage eq "routed"} {
   extract_parasitics -ext_model_file $::env(VIEWS_RC_RULES)
   write_spef $spef_file
 } else {
@@ -27,17 +39,17 @@ if {$stage eq "routed"} {
 }
 set ::clock_tree_built [expr {$stage ne "placed"}]
 read_spef $spef_file
-puts "views: $corner parasitics in $spef_file"
+puts "views: $mode $corner parasitics from $spef_file"
 
-# Constrain the functional mode without input drivers
+# Constrain the mode without input drivers
 read_sdc $::env(VIEWS_SDC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
 # Write the Liberty model
-set model_file $views_dir/${design}_$corner.lib
-write_timing_model -library_name ${design}_$corner $model_file
+set model_file $views_dir/${design}_${mode}_$corner.lib
+write_timing_model -library_name ${design}_${mode}_$corner $model_file
 
 # Find the ports whose paths start or end at an SRAM
 set srams {}
@@ -60,7 +72,7 @@ foreach port [get_ports *] {
   }
   incr port_count
 }
-puts "views: $corner [llength $sram_ports] of $port_count ports have paths to or from the [llength $srams] SRAMs"
+puts "views: $mode $corner [llength $sram_ports] of $port_count ports have paths to or from the [llength $srams] SRAMs"
 
 # Compare the worst register path of each SRAM clock with its worst path to or from an SRAM
 set period_notes {}
@@ -92,11 +104,20 @@ foreach clock [all_clocks] {
     lappend period_notes [format "The minimum_period of %s comes from a register path, and the worst path to or from an SRAM has %.1f ps more slack." \
                             $name [expr {$sram_slack - $worst_slack}]]
   }
-  puts [format "views: %s worst %s register path %.1f ps of slack, worst SRAM path %.1f ps" $corner $name $worst_slack $sram_slack]
+  puts [format "views: %s %s worst %s register path %.1f ps of slack, worst SRAM path %.1f ps" $mode $corner $name \
+          $worst_slack $sram_slack]
 }
 
 # Say in the model which mode it holds and what rests on the SRAM views
-set mode_note "Functional mode (scan_en held low) at [string toupper $corner], from the $stage database."
+set upper_corner [string toupper $corner]
+set periods [join [lmap clock [all_clocks] {format "%s %g ps" [get_name $clock] [get_property $clock period]}] {, }]
+if {$mode eq "func"} {
+  set mode_note "Functional mode (scan_en held low, $periods) at $upper_corner, from the $stage database."
+  set other_note "The scan shift mode is in ${design}_shift_$corner.lib."
+} else {
+  set mode_note "Scan shift mode (scan_en held high, $periods) at $upper_corner, from the $stage database."
+  set other_note "The functional mode is in ${design}_func_$corner.lib."
+}
 set sram_note "The SRAMs have a typical view only, so figures that rest on it are estimates."
 if {[llength $sram_ports]} {
   append sram_note " The arcs of [join $sram_ports {, }] pass through an SRAM and are estimates."
@@ -111,7 +132,7 @@ set text [read $model]
 close $model
 set first_line [string first "\n" $text]
 set library_comment "  comment : \"$mode_note $sram_note\";"
-set notes "/* $mode_note\n   The scan shift mode has no model. $sram_note */\n"
+set notes "/* $mode_note\n   $other_note $sram_note */\n"
 set text "[string range $text 0 $first_line]$notes[string range $text [expr {$first_line + 1}] end]"
 if {![regsub {\n  comment : "";} $text "\n$library_comment" text]} {
   error "views: $model_file has no empty library comment to fill"
@@ -119,4 +140,4 @@ if {![regsub {\n  comment : "";} $text "\n$library_comment" text]} {
 set model [open $model_file w]
 puts -nonewline $model $text
 close $model
-puts "views: $corner model in $model_file, functional mode only"
+puts "views: $mode $corner model in $model_file"

@@ -170,3 +170,11 @@ unless the record says otherwise; before the clock tree they use ideal clocks.
      - 3 tracks over the adjusted capacity, all with free tracks
      - 0
      - SIGNOFF PASS, 28 passed; every project check passed; starting utilization open; 44,883 cells
+   * - `020-shift-models`
+     - hand-off views of the run 019 database, both modes
+     -
+     -
+     -
+     -
+     -
+     - six Liberty models, each within 0.9 ps of the block; scan across an abutment within 0.5 ps of the flat pair

@@ -1,5 +1,5 @@
 # Liberty model with one setup arc 20 ps too long
-# The arc is that of halo_w_in[0] for a rising input, and every entry of its table moves.
+# The arc is that of the input named by -v pin for a rising input, and every entry of its table moves.
 
 function shifted(line,    result, number) {
   result = ""
@@ -11,7 +11,15 @@ function shifted(line,    result, number) {
   return result line
 }
 
-/pin\("halo_w_in\[0\]"\)/ { in_pin = 1 }
+BEGIN {
+  if (pin == "") {
+    print "shift_arc: no pin given, run with -v pin=NAME" > "/dev/stderr"
+    exit 1
+  }
+  header = "pin(\"" pin "\")"
+}
+
+index($0, header) { in_pin = 1 }
 in_pin && /timing_type : setup_rising/ { in_setup = 1 }
 in_setup && /rise_constraint/ { in_table = 1 }
 in_table && /values/ { started = 1 }
@@ -27,7 +35,7 @@ in_table && started {
 
 END {
   if (!done) {
-    print "shift_arc: no setup arc of halo_w_in[0]" > "/dev/stderr"
+    print "shift_arc: no setup arc of " pin > "/dev/stderr"
     exit 1
   }
 }

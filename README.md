@@ -60,7 +60,7 @@ figures are the worst over every path, pin or point that the check covers.
 | Equivalence | netlists equal to the RTL | synthesized netlist proved against the RTL and the routed one against it, with 31 threshold registers left to random runs by the command's RTL check; the project's own check proves the routed netlist equal to the RTL | sign-off `equiv`, `rtl`; `equivalence-final` |
 | Coverage | 90% of lines and branches | 98.96%, 98.46% | sign-off `coverage` |
 | Mutants | 85% of all, 70% of control | 96.7%, 90.0% with the extra run; 93.3%, 85.0% by the locked bench alone, which the release bars count | sign-off `mutants` |
-| Liberty boundary times | within 10 ps of the routed block | worst 0.9 ps (SS), 0.6 ps (TT), 0.5 ps (FF) over 1,144 times on 312 ports | `liberty-boundary` |
+| Liberty boundary times | within 10 ps of the routed block | functional models: worst 0.9 ps (SS), 0.6 ps (TT), 0.5 ps (FF) over 1,144 times on 312 ports; shift models the same (run 020) | `liberty-boundary` |
 | Two copies timed flat, halo and scan | setup and hold met at SS and FF | met in both modes; worst setup +484.2 ps (scan, SS), worst hold +85.5 ps (halo, FF) | `pair-timing` |
 | Outline | frozen bounding box at most 70,950 um2 | 70,947 um2 (304.128 x 233.280 um) | sign-off `goals` |
 
@@ -148,9 +148,10 @@ project's sign-off.
 | `make signoff` | the whole sign-off run on the final layout, then every check of the project's own |
 
 `make handoff` writes the GDS, the LEF abstract with the L as an overlap
-polygon, the pin-order file, the routed netlist, Liberty models and SPEF at
-SS, TT and FF, and constraints of each mode at each corner with the port
-budgets as plain numbers. The integration notes say what each is for.
+polygon, the pin-order file, the routed netlist, SPEF at SS, TT and FF, and
+Liberty models and constraints of each mode (functional and scan shift) at
+each corner, the constraints with the port budgets as plain numbers. The
+integration notes say what each is for.
 
 `build/` is not part of the repository; make it a link to a roomy folder, or
 let the scripts create it. The project's own checks are described in
