@@ -18,7 +18,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 FLOW_OUT := $(BUILD_DIR)/flow
 
 .PHONY: all synth outline check-constraints floorplan stitch place cts global-route route eco final power-sources equivalence equivalence-placed equivalence-final early \
-        check-floorplan check-floorplan-bad check-floorplan-final picture picture-congestion picture-final handoff signoff clean
+        check-floorplan check-floorplan-bad scan-steps scan-steps-bad check-floorplan-final picture picture-congestion picture-final handoff signoff clean
 all: place
 
 $(SYNTH_DIR) $(FLOW_OUT):
@@ -380,6 +380,29 @@ $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(VIEWS_GDS) | $(VIEWS_DIR)
 	cp $< $@
 
 views: $(VIEW_FILES)
+
+# Hold buffers of the scan steps at the fast corner, by the clock stages that two neighbours do not share
+scan-steps: $(VIEWS_DIR)/$(DESIGN_NAME)_ff.spef
+	@test -f $(SCAN_CHAINS) || { echo "scan-steps: FAIL missing input $(SCAN_CHAINS)"; exit 1; }
+	mkdir -p $(CHECKS_OUT)
+	LIB_FILES="$(call corner_libs,FF)" LAYOUT_FILE=$(SCAN_LAYOUT) LEF_FILES="$(LAYOUT_LEFS)" SDC_FILE=constraints/shift.sdc \
+	SPEF_FILE=$< SCAN_CHAINS=$(SCAN_CHAINS) STEPS_FILE=$(CHECKS_OUT)/scan_steps.txt \
+	  timeout 1800 $(PNR_CHECK_RUN) checks/scan_steps.tcl > $(CHECKS_OUT)/scan_steps.log 2>&1 || \
+	  { tail -5 $(CHECKS_OUT)/scan_steps.log; echo "scan-steps: FAIL"; exit 1; }
+	grep "^scan-steps:" $(CHECKS_OUT)/scan_steps.log
+
+# The measurement must refuse a listing with two neighbours swapped
+scan-steps-bad: $(VIEWS_DIR)/$(DESIGN_NAME)_ff.spef
+	@test -f $(SCAN_CHAINS) || { echo "scan-steps-bad: FAIL missing input $(SCAN_CHAINS)"; exit 1; }
+	mkdir -p $(CHECKS_OUT)/scan_steps_bad
+	sed -E -f tests/cases/scan_shift_bad/swap_neighbours.sed $(SCAN_CHAINS) > $(CHECKS_OUT)/scan_steps_bad/swapped.txt
+	! cmp -s $(SCAN_CHAINS) $(CHECKS_OUT)/scan_steps_bad/swapped.txt
+	if LIB_FILES="$(call corner_libs,FF)" LAYOUT_FILE=$(SCAN_LAYOUT) LEF_FILES="$(LAYOUT_LEFS)" SDC_FILE=constraints/shift.sdc \
+	   SPEF_FILE=$< SCAN_CHAINS=$(CHECKS_OUT)/scan_steps_bad/swapped.txt STEPS_FILE=$(CHECKS_OUT)/scan_steps_bad/scan_steps.txt \
+	   timeout 1800 $(PNR_CHECK_RUN) checks/scan_steps.tcl > $(CHECKS_OUT)/scan_steps_bad/scan_steps.log 2>&1; then \
+	  echo "scan-steps-bad: the swapped listing passed"; exit 1; fi
+	grep "chain 3 step 9 from .* does not reach" $(CHECKS_OUT)/scan_steps_bad/scan_steps.log
+	@echo "scan-steps-bad: refused as expected"
 
 # Liberty models against the routed block, within 10 ps at every port
 BOUNDARY_DIR := $(BUILD_DIR)/checks/liberty_boundary

@@ -721,9 +721,11 @@ Scan is full and muxed. Chains 0 to 6 hold the `clk` flops and chain 7 the
 (`scan_in[j]`) and ends near the east edge (`scan_out[j]`), and none ends on a
 synchronizer's first stage. The flops of a chain are ordered by the clock
 tree once it is built: flops of one leaf follow each other, and a step to
-another leaf goes where possible to one that is clocked no later at the FF
-corner, so that shifting needs few hold buffers. In `shift` both clocks run
-at 100 MHz from the tester.
+another leaf goes where possible to one whose clock path parts from the
+current leaf's at most two stages up, and that is clocked no later at the FF
+corner. Where the paths part higher, the derates of each side's own clock
+path need hold buffers on the step, even with no skew between the two
+leaves. In `shift` both clocks run at 100 MHz from the tester.
 
 Timing targets
 --------------

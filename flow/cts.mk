@@ -20,6 +20,9 @@ export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 5
 
 # Scan chains ordered on the built tree: a step to a leaf clocked more than SCAN_ORDER_SKEW ps later at
-# the fast corner needs hold buffers, so it counts SCAN_ORDER_PENALTY um of extra wire
+# the fast corner needs hold buffers, so it counts SCAN_ORDER_PENALTY um of extra wire. A step between
+# leaves whose clock paths part three or more stages up needs them too, so each stage beyond the first
+# that the two paths do not share counts SCAN_ORDER_FORK_PENALTY um.
 export SCAN_ORDER_SKEW = 0
 export SCAN_ORDER_PENALTY = 50
+export SCAN_ORDER_FORK_PENALTY = 25

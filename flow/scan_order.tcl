@@ -1,14 +1,48 @@
 # Scan chain order on the clock tree
 
 # Sourced by the clock tree step once the tree stands, ahead of timing repair. Each chain keeps the
-# flops that the stitch gave it and is ordered again leaf by leaf: a shift from one flop to the next
-# on the same leaf has no skew to repair, and a step to another leaf goes, where it can, to a leaf
-# that is clocked no later at the fast corner, so that hold needs no buffer there.
+# flops that the stitch gave it and is ordered again leaf by leaf. A shift from one flop to the next
+# on the same leaf needs no hold buffer. A step to another leaf needs one when the two clock paths part
+# three or more stages above the flops, because the derates then apply to each side's own path, so
+# the next leaf is preferably one that shares all but the last stage or two with the current one.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set order_skew $::env(SCAN_ORDER_SKEW)
 set late_penalty [expr {$::env(SCAN_ORDER_PENALTY) * $dbu}]
+set fork_penalty [expr {$::env(SCAN_ORDER_FORK_PENALTY) * $dbu}]
+
+# List the clock cells from a leaf net up to the clock port, nearest first
+proc clock_cells {net} {
+  set cells {}
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    lappend cells [$driver getName]
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    set net [$input getNet]
+  }
+  return $cells
+}
+
+# Count the stages that a step from one leaf to another does not share
+proc unshared_stages {from to} {
+  set common 0
+  while {$common < [llength $from] && $common < [llength $to] && [lindex $from end-$common] eq [lindex $to end-$common]} {
+    incr common
+  }
+  expr {max([llength $from], [llength $to]) - $common}
+}
 
 # Find the flop or port buffer that a scan net leads to, through repair buffers
 proc scan_successor {net} {
@@ -69,6 +103,7 @@ proc unit_of {inst} {
 # Group each chain's flops by their clock net, the leaf, and time one flop of each leaf
 set chain_units {}
 set leaf_arrival {}
+set leaf_path {}
 set leaf_count 0
 foreach flops $chains {
   set units {}
@@ -106,6 +141,7 @@ foreach flops $chains {
     set leaf_name [$leaf getName]
     if {![dict exists $leaf_arrival $leaf_name]} {
       dict set leaf_arrival $leaf_name [clock_arrival [timing_pin [$first findITerm CLK]] fast]
+      dict set leaf_path $leaf_name [clock_cells $leaf]
       incr leaf_count
     }
     dict lappend leaves $leaf_name $unit
@@ -125,15 +161,17 @@ proc distance {a b} {
 }
 
 # Order each chain
-# From the scan_in buffer, the next leaf is the nearest one by wire, and a leaf that is clocked more
-# than SCAN_ORDER_SKEW later than the current one counts SCAN_ORDER_PENALTY microns further away. Inside
-# a leaf the flops follow nearest neighbours.
+# From the scan_in buffer, the next leaf is the nearest one by wire. A leaf that is clocked more than
+# SCAN_ORDER_SKEW later than the current one counts SCAN_ORDER_PENALTY microns further away, and each
+# stage beyond the first that the two clock paths do not share counts SCAN_ORDER_FORK_PENALTY microns.
+# Inside a leaf the flops follow nearest neighbours.
 set orders {}
 set chain 0
 foreach leaves $chain_units {
   set in_box [[$block findInst "scan_in_buffer_$chain"] getBBox]
   set position [list [$in_box xMin] [$in_box yMin]]
   set arrival -1e9
+  set path {}
   set centres {}
   dict for {leaf units} $leaves {
     set xs [lmap unit $units {lindex [unit_centre $unit] 0}]
@@ -143,6 +181,7 @@ foreach leaves $chain_units {
   set ordered {}
   set crossings 0
   set late 0
+  set far 0
   set length 0
   while {[dict size $leaves]} {
     set best {}
@@ -150,6 +189,10 @@ foreach leaves $chain_units {
       set cost [distance $position [dict get $centres $leaf]]
       if {[dict get $leaf_arrival $leaf] - $arrival > $order_skew} {
         set cost [expr {$cost + $late_penalty}]
+      }
+      if {[llength $path]} {
+        set stages [unshared_stages $path [dict get $leaf_path $leaf]]
+        set cost [expr {$cost + $fork_penalty * max(0, $stages - 1)}]
       }
       if {![llength $best] || $cost < [lindex $best 1]} {
         set best [list $leaf $cost]
@@ -159,6 +202,10 @@ foreach leaves $chain_units {
     if {[dict get $leaf_arrival $leaf] - $arrival > $order_skew && [llength $ordered]} {
       incr late
     }
+    if {[llength $path] && [unshared_stages $path [dict get $leaf_path $leaf]] > 2} {
+      incr far
+    }
+    set path [dict get $leaf_path $leaf]
     incr crossings
     set arrival [dict get $leaf_arrival $leaf]
     set pending [dict get $leaves $leaf]
@@ -182,8 +229,8 @@ foreach leaves $chain_units {
       lappend ordered {*}$unit
     }
   }
-  puts [format "scan order: chain %d has %d flops on %d leaves, %d steps to a later leaf, %.0f um of steps" \
-    $chain [llength $ordered] $crossings $late [expr {double($length) / $dbu}]]
+  puts [format "scan order: chain %d has %d flops on %d leaves, %d steps to a later leaf, %d parting three or more stages up, %.0f um of steps" \
+    $chain [llength $ordered] $crossings $late $far [expr {double($length) / $dbu}]]
   lappend orders $ordered
   incr chain
 }
