@@ -178,3 +178,11 @@ unless the record says otherwise; before the clock tree they use ideal clocks.
      -
      -
      - six Liberty models, each within 0.9 ps of the block; scan across an abutment within 0.5 ps of the flat pair
+   * - `021-hold-buffers`
+     - clock tree for two hold attempts; final (GDS) for the scan order
+     - +103.0
+     - 0
+     - +5.7
+     - 5 tracks over the adjusted capacity, all with free tracks
+     - 0 (router)
+     - hold buffers 5,542 to 4,116 (scan 2,305 to 828); clock groups not kept
