@@ -94,3 +94,107 @@ PNR_CHECK_RUN = $(PNR_TOOL) -exit -no_init -threads $(CHECK_THREADS)
 # Hand-off views, the boundary check and the pair timing run on two threads
 VIEWS_THREADS ?= 2
 PNR_VIEWS_RUN = $(PNR_TOOL) -exit -no_init -threads $(VIEWS_THREADS)
+
+# Proofs of RTL variants
+# The golden's reference and the candidate's netlist are compared from both resets with scan_en held
+# low. A proof that stays undecided fails.
+PROOF_DIR := $(BUILD_DIR)/proofs
+PROOF_THREADS ?= 1
+PROOF_WALL_S ?= 1800
+PROOF_CASES := tests/cases/proofs
+PROVE = python3 tools/eqcheck_variant.py --name $(1) --out $(PROOF_DIR)/$(1) --threads $(PROOF_THREADS) \
+        --wall $(PROOF_WALL_S) $(addprefix --lib ,$(filter-out $(3),$(SYNTH_LIBS))) $(2)
+TOP_PROOF = --top $(DESIGN_NAME) --clock clk --clock pclk --reset rst_n --reset presetn --constant scan_en=0
+UNIT_PROOF = --top $(1) --clock clk --reset rst_n --constant test_enable=0
+
+# Surviving mutants of the sign-off mutant check
+# Mutants 8 and 102 are compared at the ports of their unit: the bank scheduler with one watched bank
+# word, and the event packer. Both units take their write requests or events only once the banks are
+# cleared, which the clearing proofs show from the pixel input on. Mutant 99 changes reads of line
+# buffer 1, so it is compared at the block's ports with the line buffers' model on both sides.
+CLEARING_PROOF_FILES := rtl/clock_gate.sv rtl/bit_sync.sv rtl/pixel_input.sv rtl/core_config.sv rtl/stage_control.sv \
+                        rtl/bank_scheduler.sv
+WRITES_PROOF_FILES := $(CLEARING_PROOF_FILES) rtl/update_buffer.sv checks/proofs/clearing_writes_proof.sv
+EVENTS_PROOF_FILES := $(CLEARING_PROOF_FILES) rtl/event_resolver.sv checks/proofs/clearing_events_proof.sv
+BANK_PROOF_FILES := rtl/clock_gate.sv rtl/bank_scheduler.sv checks/proofs/bank_scheduler_proof.sv
+PACKER_PROOF_FILES := rtl/clock_gate.sv rtl/bank_scheduler.sv rtl/event_packer.sv checks/proofs/event_packer_proof.sv
+LINE_MODEL := tb/models/fakeram7_64x256.sv
+
+prove-clearing-writes:
+	$(call PROVE,clearing_writes,$(call UNIT_PROOF,clearing_writes_proof) --golden $(WRITES_PROOF_FILES) \
+	  --golden-patch $(PROOF_CASES)/no_writes_while_clearing.patch --candidate $(WRITES_PROOF_FILES))
+
+prove-clearing-events:
+	$(call PROVE,clearing_events,$(call UNIT_PROOF,clearing_events_proof) --golden $(EVENTS_PROOF_FILES) \
+	  --golden-patch $(PROOF_CASES)/no_events_while_clearing.patch --candidate $(EVENTS_PROOF_FILES))
+
+prove-mutant-8: prove-clearing-writes
+	$(call PROVE,mutant_8,$(call UNIT_PROOF,bank_scheduler_proof) --golden $(BANK_PROOF_FILES) \
+	  --golden-patch $(PROOF_CASES)/bank_golden_side.patch --candidate $(BANK_PROOF_FILES) \
+	  --patch $(PROOF_CASES)/mutant_8.patch --patch $(PROOF_CASES)/bank_candidate_side.patch)
+
+prove-mutant-99:
+	$(call PROVE,mutant_99,$(TOP_PROOF) --golden $(RTL_FILES) $(LINE_MODEL) --candidate $(RTL_FILES) $(LINE_MODEL) \
+	  --patch $(PROOF_CASES)/mutant_99.patch --memory-bits 16384,%/fakeram7_64x256.lib)
+
+prove-mutant-102: prove-clearing-events
+	$(call PROVE,mutant_102,$(call UNIT_PROOF,event_packer_proof) --golden $(PACKER_PROOF_FILES) \
+	  --golden-patch $(PROOF_CASES)/packer_golden_side.patch --candidate $(PACKER_PROOF_FILES) \
+	  --patch $(PROOF_CASES)/mutant_102.patch --patch $(PROOF_CASES)/packer_candidate_side.patch)
+
+prove-mutants: prove-mutant-8 prove-mutant-99 prove-mutant-102
+
+# Each proof must refuse a candidate that differs: the block with evt_tlast set in reset, the bank
+# scheduler losing its write requests, the packer with one status toggle set in reset, and both
+# clearing units accepting frames before the banks are cleared
+prove-mutants-bad:
+	$(call PROVE,mutant_bad,$(TOP_PROOF) --golden $(RTL_FILES) $(LINE_MODEL) --candidate $(RTL_FILES) $(LINE_MODEL) \
+	  --patch $(PROOF_CASES)/packer_tlast_reset.patch --memory-bits 16384 --expect different,%/fakeram7_64x256.lib)
+	$(call PROVE,bank_bad,$(call UNIT_PROOF,bank_scheduler_proof) --golden $(BANK_PROOF_FILES) \
+	  --golden-patch $(PROOF_CASES)/bank_golden_side.patch --candidate $(BANK_PROOF_FILES) \
+	  --patch $(PROOF_CASES)/bank_write_lost.patch --patch $(PROOF_CASES)/bank_candidate_side.patch --expect different)
+	$(call PROVE,packer_bad,$(call UNIT_PROOF,event_packer_proof) --golden $(PACKER_PROOF_FILES) \
+	  --golden-patch $(PROOF_CASES)/packer_golden_side.patch --candidate $(PACKER_PROOF_FILES) \
+	  --patch $(PROOF_CASES)/packer_toggle_reset.patch --patch $(PROOF_CASES)/packer_candidate_side.patch --expect different)
+	$(call PROVE,clearing_bad,$(call UNIT_PROOF,clearing_writes_proof) --golden $(WRITES_PROOF_FILES) \
+	  --golden-patch $(PROOF_CASES)/no_writes_while_clearing.patch --candidate $(WRITES_PROOF_FILES) \
+	  --patch $(PROOF_CASES)/accept_while_clearing.patch --expect different)
+	$(call PROVE,clearing_events_bad,$(call UNIT_PROOF,clearing_events_proof) --golden $(EVENTS_PROOF_FILES) \
+	  --golden-patch $(PROOF_CASES)/no_events_while_clearing.patch --candidate $(EVENTS_PROOF_FILES) \
+	  --patch $(PROOF_CASES)/accept_while_clearing.patch --expect different)
+
+# Lanes of release 1.1 against those of release 1.0, with the settings and beat records they read
+# The lanes of release 1.0 come from its commit. The rest of the unit did not change between the releases.
+RELEASE_1_0 := b24dca8
+LANE_PROOF_FILES := rtl/clock_gate.sv rtl/bit_sync.sv rtl/pixel_input.sv rtl/core_config.sv rtl/stage_control.sv
+LANE_1_0 := $(PROOF_DIR)/release_1_0/correction_lane.sv
+
+$(LANE_1_0):
+	mkdir -p $(dir $@)
+	git show $(RELEASE_1_0):rtl/correction_lane.sv > $@
+
+prove-lanes: $(LANE_1_0)
+	$(call PROVE,lanes,$(call UNIT_PROOF,correction_lanes_proof) \
+	  --golden $(LANE_PROOF_FILES) rtl/correction_lane.sv checks/proofs/correction_lanes_proof_1_1.sv \
+	  --candidate $(LANE_PROOF_FILES) $(LANE_1_0) checks/proofs/correction_lanes_proof_1_0.sv)
+
+# The lane copies of release 1.0 equal the working set whenever a lane reads them for a beat
+prove-lane-settings:
+	$(call PROVE,lane_settings,$(call UNIT_PROOF,lane_settings_proof) --golden $(LANE_PROOF_FILES) \
+	  checks/proofs/lane_settings_proof.sv --golden-patch $(PROOF_CASES)/copy_always_current.patch \
+	  --candidate $(LANE_PROOF_FILES) checks/proofs/lane_settings_proof.sv)
+
+# Each proof must refuse a candidate that differs: lanes that take tau one stage early, before the
+# working set of a new frame arrives, and lane copies that load one stage late
+prove-lanes-bad: $(LANE_1_0)
+	$(call PROVE,lanes_bad,$(call UNIT_PROOF,correction_lanes_proof) \
+	  --golden $(LANE_PROOF_FILES) rtl/correction_lane.sv checks/proofs/correction_lanes_proof_1_1.sv \
+	  --golden-patch $(PROOF_CASES)/lanes_tau_early.patch \
+	  --candidate $(LANE_PROOF_FILES) $(LANE_1_0) checks/proofs/correction_lanes_proof_1_0.sv --expect different)
+	$(call PROVE,lane_settings_bad,$(call UNIT_PROOF,lane_settings_proof) --golden $(LANE_PROOF_FILES) \
+	  checks/proofs/lane_settings_proof.sv --golden-patch $(PROOF_CASES)/copy_always_current.patch \
+	  --candidate $(LANE_PROOF_FILES) checks/proofs/lane_settings_proof.sv \
+	  --patch $(PROOF_CASES)/copy_one_stage_late.patch --expect different)
+
+.PHONY: prove-clearing-writes prove-clearing-events prove-mutant-8 prove-mutant-99 prove-mutant-102 prove-mutants \
+        prove-mutants-bad prove-lanes prove-lane-settings prove-lanes-bad
