@@ -5,7 +5,7 @@ LAMBARENE-ECP is delivered as a hard macro for ASAP7 that you array sixteen
 times, four copies a row in four rows, abutted east to west, with a routing
 channel between the rows. This page says what the chip must provide around
 each copy and how to time it. Ports and registers are in the interface guide.
-The figures come from the release run of release 1.1 (run 019) unless a table says
+The figures come from the release run of release 1.2 (run 024) unless a table says
 otherwise.
 
 Abutment and pin order
@@ -145,13 +145,13 @@ shifted by the arrival that the routed tree gives at each corner:
      - TT
      - FF
    * - `clk`
-     - 285.2 ps
-     - 221.1 ps
-     - 187.3 ps
+     - 285.0 ps
+     - 220.8 ps
+     - 187.0 ps
    * - `pclk`
-     - 125.1 ps
-     - 95.5 ps
-     - 79.8 ps
+     - 125.5 ps
+     - 95.8 ps
+     - 80.0 ps
 
 Each hand-off SDC states in its header the arrival that it was built from,
 measured in OpenSTA on the views' SPEF, and the register that the sign-off
@@ -240,10 +240,10 @@ not covered by the block's sign-off.
      - Drop
      - Worst point
    * - VDD
-     - 0.747% (5.2 mV)
-     - A lane register in the band, x = 153.3 um, y = 119.1 um
+     - 0.756% (5.3 mV)
+     - An inverter in the band, x = 152.8 um, y = 119.1 um
    * - VSS
-     - 0.847% (5.9 mV)
+     - 0.857% (6.0 mV)
      - A clock buffer between banks 4 and 5, x = 174.2 um, y = 166.3 um
 
 M7 runs north to south on a 64 nm pitch, with tracks at x = 0.016 + 0.064n
@@ -354,14 +354,16 @@ between the two copies' clock pins adds to or takes from these slacks.
 
 Set propagated clocks on the chip even before its own clock tree exists.
 Each model carries its clock insertion as clock tree path arcs, and with
-ideal clocks the timer removes that insertion from both ends. In run 020
-that made the worst hold at SS 326.9 ps instead of 254.1 ps, which is
-72.8 ps too optimistic, and moved the worst setup by 20.4 ps.
+ideal clocks the timer removes that insertion from both ends. On the shift
+models of run 024 that made the worst hold at SS 316.9 ps instead of
+241.1 ps, which is 75.7 ps too optimistic, and moved the worst setup by
+20.4 ps.
 
-The figures below come from run 020. A netlist `abut.v` instantiated the
-block twice, as `u_west` and `u_east`, with shared `clk`, `pclk` and
-`scan_en`, and `u_west/scan_out[j]` joined to `u_east/scan_in[j]`. OpenSTA
-timed it on the shift model of each corner, with zero slew at the clock pins:
+The figures below come from the shift models of run 024. A netlist
+`abut.v` instantiated the block twice, as `u_west` and `u_east`, with shared
+`clk`, `pclk` and `scan_en`, and `u_west/scan_out[j]` joined to
+`u_east/scan_in[j]`. OpenSTA timed it on the shift model of each corner, with
+zero slew at the clock pins:
 
 .. code-block:: tcl
 
@@ -379,7 +381,7 @@ timed it on the shift model of each corner, with zero slew at the clock pins:
     set_propagated_clock [all_clocks]
     report_checks -through [get_pins u_east/scan_in[*]] -path_delay min_max
 
-.. list-table:: Worst scan path across the abutment in shift, from the models and flat (run 020)
+.. list-table:: Worst scan path across the abutment in shift, from the models and flat (run 024)
    :header-rows: 1
    :widths: 12 10 12 18 16 16 16
 
@@ -393,37 +395,37 @@ timed it on the shift model of each corner, with zero slew at the clock pins:
    * - SS
      - Setup
      - 7 (`pclk`)
-     - 464.6 ps late
-     - setup 1.7 ps
-     - +9,383.7 ps
-     - +9,384.0 ps
+     - 453.7 ps late
+     - setup -4.1 ps
+     - +9,400.4 ps
+     - +9,401.0 ps
    * - SS
      - Hold
-     - 6 (`clk`)
-     - 432.9 ps early
-     - hold 170.9 ps
-     - +254.1 ps
-     - +254.1 ps
+     - 1 (`clk`)
+     - 427.0 ps early
+     - hold 177.9 ps
+     - +241.1 ps
+     - +241.2 ps
    * - FF
      - Setup
      - 7 (`pclk`)
-     - 267.4 ps late
-     - setup -12.9 ps
-     - +9,595.5 ps
+     - 267.0 ps late
+     - setup -13.0 ps
+     - +9,596.0 ps
      - +9,596.0 ps
    * - FF
      - Hold
-     - 5 (`clk`)
-     - 271.5 ps early
-     - hold 134.8 ps
-     - +128.7 ps
-     - +128.7 ps
+     - 1 (`clk`)
+     - 274.9 ps early
+     - hold 131.8 ps
+     - +135.1 ps
+     - +135.1 ps
 
 The flat column is the worst scan path of two copies timed flat with both
 netlists and their SPEF, as described below, on the same views. The models
-agree with it to within 0.5 ps. Setup in shift has more than 9 ns to spare,
+agree with it to within 1 ps. Setup in shift has more than 9 ns to spare,
 so hold and the skew between the copies' clock pins are what the chip must
-watch. Hold at FF leaves 128.7 ps for that skew.
+watch. Hold at FF leaves 135.1 ps for that skew.
 
 What the chip must time flat
 ----------------------------
@@ -445,34 +447,36 @@ copies with equal arrivals (`make pair-timing`):
      - Setup, FF
      - Hold, FF
    * - Halo, west copy to east, functional
-     - +544.3 ps
-     - +190.6 ps
-     - +747.9 ps
-     - +85.5 ps
+     - +524.8 ps
+     - +215.9 ps
+     - +736.7 ps
+     - +99.5 ps
    * - Halo, east copy to west, functional
-     - +506.6 ps
-     - +247.9 ps
-     - +725.5 ps
-     - +120.3 ps
+     - +513.2 ps
+     - +234.2 ps
+     - +726.3 ps
+     - +110.7 ps
    * - Scan, west copy to east, functional constraints
-     - +484.2 ps
-     - +254.1 ps
-     - +699.5 ps
-     - +128.7 ps
+     - +479.5 ps
+     - +241.2 ps
+     - +701.7 ps
+     - +135.1 ps
    * - Halo and scan, scan shift
-     - +9,384 ps or more
-     - +190.6 ps or more
+     - +9,401 ps or more
+     - +215.9 ps or more
      - +9,596 ps or more
-     - +85.5 ps or more
+     - +99.5 ps or more
 
 The pair is timed with both copies' `clk` pins at the same arrival. A later
 arrival at the capturing copy eats its hold slack, so keep the skew between
-the `clk` pins of abutted copies well under the 85.5 ps of the worst halo
+the `clk` pins of abutted copies well under the 99.5 ps of the worst halo
 hold path at FF.
 
 Hold inside the block is repaired to 6 ps beyond the 8 ps uncertainty, on
 the block's own extracted wires. Flat timing of the whole chip moves a
-block's hold by a few picoseconds, and those 6 ps cover that.
+block's hold by a few picoseconds, and those 6 ps are meant to cover that.
+In this release the sign-off parasitics leave one scan step at +5.7 ps, so
+that step has 5.7 ps for it.
 
 Known limits and open items
 ---------------------------
@@ -484,14 +488,14 @@ Known limits and open items
    * - Item
      - Status
    * - SRAM clock lead
-     - Every SRAM leads each of its input registers by 20.3 to 38.1 ps at
+     - Every SRAM leads each of its input registers by 21.0 to 36.9 ps at
        SS, inside the 20 to 40 ps window. Hold at every SRAM input is met
-       at FF by 9.0 ps or more in the sign-off timing.
+       at FF by 11.2 ps or more in the sign-off timing.
    * - Starting utilization
      - 56.8% of the L at the floorplan against 53% (open); the outline is
        the frozen one that your array is planned on.
    * - Global routing
-     - Three gcell edges one track over the capacity left after the
+     - Five gcell edges one track over the capacity left after the
        pin-access reserve before detailed routing, each with free tracks;
        detailed routing ends with no violation.
    * - Liberty models

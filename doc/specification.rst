@@ -707,7 +707,7 @@ with the edge that the constraints' driving cell gives at `clk`. Within the
 (an alpha-power estimate, not a characterized figure), and a slower edge
 from the chip's own tree adds to the root's delay, so a tree that just meets
 the targets here could miss them in the chip. The release run of release
-1.1 keeps 8% on insertion and 22% on skew.
+1.2 keeps 7% on insertion and 17% on skew.
 
 Hold is repaired after detailed routing, on extracted wires at the SS and FF
 corners, to 6 ps beyond the 8 ps uncertainty. Flat timing of abutted copies
