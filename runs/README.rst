@@ -186,3 +186,27 @@ unless the record says otherwise; before the clock tree they use ideal clocks.
      - 5 tracks over the adjusted capacity, all with free tracks
      - 0 (router)
      - hold buffers 5,542 to 4,116 (scan 2,305 to 828); clock groups not kept
+   * - `022-drc-seeds`
+     - sign-off `drc` alone on the run 019 database, six seeds
+     -
+     -
+     -
+     -
+     - 0 in every draw
+     - six draws of 149 windows each, all clean
+   * - `023-proofs`
+     - sequential proofs of RTL variants
+     -
+     -
+     -
+     -
+     -
+     - invariants proved; three mutants and the lanes against 1.0 undecided
+   * - `024-release-1.2`
+     - `make signoff` from a clean checkout, release bars
+     - +103.0
+     - 0
+     - +5.7
+     - 5 tracks over the adjusted capacity, all with free tracks
+     - 0
+     - SIGNOFF PASS, 28 passed; every project check passed; starting utilization open; 44,883 cells
