@@ -237,9 +237,31 @@ draws ran on this build after it, each with its own output folder
      - 0
      - 91,018
      - 1,109 s at 5 cores
+   * - 3
+     - pass
+     - 0
+     - 95,893
+     - 2,283 s at 3 cores
+   * - 4
+     - pass
+     - 0
+     - 94,161
+     - 2,151 s at 3 cores
+   * - 5
+     - pass
+     - 0
+     - 92,868
+     - 1,575 s at 4 cores
+   * - 6
+     - pass
+     - 0
+     - 94,032
+     - 1,611 s at 4 cores
 
 Each also found the GDS equal to the database in wires, vias, pins and
-cells. The six draws of run 022 ran on the layout of release 1.1.
+cells, and each drew 149 of the 744 windows. As in run 022, the reports do
+not name the windows, so how many distinct ones the seven draws covered is
+not known. The six draws of run 022 ran on the layout of release 1.1.
 
 Not run
 -------

@@ -63,7 +63,7 @@ figures are the worst over every path, pin or point that the check covers.
 | Routing layers | M1 to M6, nothing on M7 | 0 shapes above M6 | sign-off `routing` |
 | Static IR drop | at most 1.25% per rail | VDD 0.756%, VSS 0.857%, worst point of each rail (estimate: SRAM power is the specification's) | sign-off `ir` |
 | Power at TT, workload | none set | 77.2 mW for the whole block (estimate, as above) | sign-off `power` |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations in the 149 windows of the 744 that the command drew; six more draws on the layout of release 1.1 found none either (run 022); LVS passed on the whole layout | sign-off `drc`, `lvs` |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations in the 149 windows of the 744 that the command drew, and none in six more draws on this layout (run 024) and six on that of release 1.1 (run 022); LVS passed on the whole layout | sign-off `drc`, `lvs` |
 | Equivalence | netlists equal to the RTL | synthesized netlist proved against the RTL and the routed one against it, with 31 threshold registers left to random runs by the command's RTL check; the project's own check proves the routed netlist equal to the RTL | sign-off `equiv`, `rtl`; `equivalence-final` |
 | Coverage | 90% of lines and branches | 98.96%, 98.46% | sign-off `coverage` |
 | Mutants | 85% of all, 70% of control | 96.7%, 90.0% with the extra run; 93.3%, 85.0% by the locked bench alone, which the release bars count | sign-off `mutants` |
@@ -84,8 +84,8 @@ Closed in release 1.2:
   part three or more stages up, and the chains now take the leaves that
   share the most clock path one after another, so scan hold buffers fell
   from 2,305 to 828 (run 021, `make scan-steps`);
-- six more DRC draws (`--seed` 1 to 6) on the release 1.1 database, all
-  clean (run 022);
+- six more DRC draws (`--seed` 1 to 6) on this release's database and six
+  on that of release 1.1, all clean (runs 022 and 024);
 - proofs that the units of the mutant proofs rely on: nothing reaches the
   banks or the event packer while the banks are cleared, and the lane
   copies of release 1.0 equal the working set whenever a lane reads them
