@@ -17,8 +17,8 @@ SYNTH_DIR := $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 FLOW_OUT := $(BUILD_DIR)/flow
 
-.PHONY: all synth outline check-constraints floorplan stitch place cts global-route route eco final power-sources equivalence equivalence-placed equivalence-final early \
-        check-floorplan check-floorplan-bad scan-steps scan-steps-bad check-floorplan-final picture picture-congestion picture-final handoff signoff clean
+.PHONY: all synth outline check-constraints floorplan spares spare-mix stitch place cts global-route route eco final power-sources equivalence equivalence-placed equivalence-final early \
+        check-floorplan check-floorplan-bad check-floorplan-spares-bad scan-steps scan-steps-bad check-floorplan-final picture picture-congestion picture-final handoff signoff clean
 all: place
 
 $(SYNTH_DIR) $(FLOW_OUT):
@@ -96,7 +96,21 @@ $(FLOW_OUT)/ports_moved.odb: $(FLOW_OUT)/global_place.odb flow/port_registers.tc
 	  { tail -5 $(FLOW_OUT)/port_registers.log; exit 1; }
 	grep "^port registers:" $(FLOW_OUT)/port_registers.log
 
-$(FLOW_OUT)/stitched.odb: $(FLOW_OUT)/ports_moved.odb flow/scan_stitch.tcl
+# Spare cells after global placement, so that the stitcher puts their flops on the chains
+SPARE_ENV = $(shell sed -e ':a' -e '/\\$$/N; s/\\\n//; ta' flow/config.mk | sed -n 's/^export \(SPARE_[A-Z_]*\) = \(.*\)/\1="\2"/p')
+
+$(FLOW_OUT)/spares.odb: $(FLOW_OUT)/ports_moved.odb flow/spares.tcl flow/config.mk
+	ODB_FILE=$< SPARES_ODB=$@ $(SPARE_ENV) $(PNR_RUN) flow/spares.tcl > $(FLOW_OUT)/spares.log 2>&1 || \
+	  { tail -5 $(FLOW_OUT)/spares.log; exit 1; }
+	grep "^spares:" $(FLOW_OUT)/spares.log
+
+spares: $(FLOW_OUT)/spares.odb
+
+# Spare-cell families of the control and datapath logic
+spare-mix: $(SYNTH_NETLIST)
+	python3 flow/spare_mix.py $<
+
+$(FLOW_OUT)/stitched.odb: $(FLOW_OUT)/spares.odb flow/scan_stitch.tcl
 	ODB_FILE=$< STITCHED_ODB=$@ STITCHED_DEF=$(FLOW_OUT)/stitched.def CHAIN_FILE=$(FLOW_OUT)/scan_chains.txt \
 	  $(PNR_RUN) flow/scan_stitch.tcl > $(FLOW_OUT)/stitch.log 2>&1 || { tail -5 $(FLOW_OUT)/stitch.log; exit 1; }
 	grep "^scan stitch:" $(FLOW_OUT)/stitch.log
@@ -467,9 +481,23 @@ pair-timing-bad: $(VIEW_FILES) checks/pair_top.v checks/pair_timing.py $(PAIR_DI
 	grep -m 3 -E "^pair-timing: FAIL ss func (setup|hold)" $(PAIR_DIR)_bad/ss_func.log
 	@echo "pair-timing-bad: refused as expected"
 
-# Floorplan and scan targets on the final layout
+# Floorplan, scan and spare targets on the final layout
+# FLOORPLAN_FLAGS=--eco counts the spares that a revision uses instead of asking for their ties.
+FLOORPLAN_DEF ?= $(FLOW_OUT)/floorplan.def
+FLOORPLAN_FLAGS ?=
+
 check-floorplan-final: $(FLOW_OUT)/final.odb
-	$(FLOORPLAN_CHECK) --routed --floorplan $(FLOW_OUT)/floorplan.def $(FLOW_OUT)/final.def
+	$(FLOORPLAN_CHECK) --routed --floorplan $(FLOORPLAN_DEF) --chains $(SCAN_CHAINS) $(FLOORPLAN_FLAGS) $(FLOW_OUT)/final.def
+
+# The check must refuse a final layout in which one spare flop's D has left its tie
+check-floorplan-spares-bad: $(FLOW_OUT)/final.odb
+	sed -f tests/cases/floorplan_spare_untied.sed $(FLOW_OUT)/final.def > $(FLOW_OUT)/final_spare_untied.def
+	! cmp -s $(FLOW_OUT)/final.def $(FLOW_OUT)/final_spare_untied.def
+	if $(FLOORPLAN_CHECK) --routed --floorplan $(FLOORPLAN_DEF) --chains $(SCAN_CHAINS) $(FLOW_OUT)/final_spare_untied.def \
+	     > $(FLOW_OUT)/check_floorplan_spares_bad.log 2>&1; then \
+	  echo "check-floorplan-spares-bad: the untied spare flop passed"; exit 1; fi
+	grep "FAIL spare ties" $(FLOW_OUT)/check_floorplan_spares_bad.log
+	@echo "check-floorplan-spares-bad: refused as expected"
 
 # Hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and corner, and the pin order
 handoff: views
@@ -518,7 +546,7 @@ handoff-check-bad: $(VIEW_FILES)
 
 # Sign-off: the command on the final layout, then every check of the project's own,
 # including each check's refusal of its bad input
-PROJECT_CHECKS := equivalence-final check-floorplan-final reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad \
+PROJECT_CHECKS := equivalence-final check-floorplan-final check-floorplan-spares-bad reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad \
                   clock-report clock-report-bad liberty-boundary liberty-boundary-bad pair-timing pair-timing-bad \
                   handoff-check handoff-check-bad
 

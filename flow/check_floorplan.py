@@ -43,7 +43,7 @@ def report(name, passed, detail):
 
 def read_settings(path):
     settings = {}
-    for line in Path(path).read_text().splitlines():
+    for line in Path(path).read_text().replace("\\\n", " ").splitlines():
         found = re.match(r"^\s*(?:export\s+)?([A-Z0-9_]+)\s*\??=\s*(.*?)\s*$", line)
         if found:
             settings[found.group(1)] = found.group(2)
@@ -283,6 +283,148 @@ def check_scan(block):
            f"{scan} scan flops, {len(plain)} flops without scan" + (f", such as {plain[0]}" if plain else ""))
 
 
+def clock_root(net):
+    # Follow a clock pin back through buffers, inverters and gates to its port
+    for _ in range(32):
+        if net is None:
+            return ""
+        bterms = net.getBTerms()
+        if bterms:
+            return bterms[0].getName()
+        driver = None
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                driver = iterm.getInst()
+        if driver is None:
+            return ""
+        master = driver.getMaster().getName()
+        pin = "CLK" if master.startswith("ICG") else "A"
+        if not re.match(r"^(BUF|INV|HB|CKINV|ICG)", master):
+            return ""
+        net = driver.findITerm(pin).getNet()
+    return ""
+
+
+def tied(net):
+    # A net that only a tie cell drives
+    if net is None:
+        return False
+    drivers = [iterm.getInst().getMaster().getName() for iterm in net.getITerms() if iterm.isOutputSignal()]
+    return len(drivers) == 1 and drivers[0].startswith("TIE")
+
+
+def check_spares(block, dbu, config, chains, eco):
+    # Expected contents of a clk group and of the pclk group
+    cells = config.get("SPARE_GROUP_CELLS", "").split()
+    expected = {}
+    for name, count in zip(cells[0::2], cells[1::2]):
+        expected[name] = int(count)
+    flop_master = config.get("SPARE_FLOP", "")
+    group_flops = int(config.get("SPARE_GROUP_FLOPS", "0"))
+    pclk_flops = int(config.get("SPARE_PCLK_FLOPS", "0"))
+    reach = float(config.get("SPARE_REACH", "0"))
+    if not expected or not flop_master or not reach:
+        report("spare settings", False, "SPARE_GROUP_CELLS, SPARE_FLOP or SPARE_REACH missing from the settings")
+        return
+
+    # Gather the groups
+    groups = {}
+    for inst in block.getInsts():
+        found = re.match(r"^(spare_(?:[0-9]+|pclk))_", inst.getName())
+        if found:
+            groups.setdefault(found.group(1), []).append(inst)
+    clk_groups = sorted(name for name in groups if name != "spare_pclk")
+
+    # Count by type and clock
+    wrong = []
+    flops = {"clk": 0, "pclk": 0}
+    for name, members in groups.items():
+        counts = {}
+        for inst in members:
+            counts[inst.getMaster().getName()] = counts.get(inst.getMaster().getName(), 0) + 1
+        want = dict(expected) if name != "spare_pclk" else {}
+        want[flop_master] = group_flops if name != "spare_pclk" else pclk_flops
+        want["TIELOx1_ASAP7_75t_L"] = 1
+        want["TIEHIx1_ASAP7_75t_L"] = 1
+        if counts != want:
+            wrong.append(name)
+        for inst in members:
+            if inst.getMaster().getName() == flop_master:
+                root = clock_root(inst.findITerm("CLK").getNet())
+                domain = "pclk" if name == "spare_pclk" else "clk"
+                if root != domain:
+                    wrong.append(f"{inst.getName()} clocked from '{root}'")
+                else:
+                    flops[domain] += 1
+    report("spare groups", bool(clk_groups) and "spare_pclk" in groups and not wrong,
+           f"{len(clk_groups)} clk groups and {1 if 'spare_pclk' in groups else 0} pclk group, "
+           f"{flops['clk']} flops on clk and {flops['pclk']} on pclk" + (f", {len(wrong)} faults such as {wrong[0]}" if wrong else ""))
+
+    # Every register within reach of a clk group
+    centres = []
+    for name in clk_groups:
+        boxes = [inst.getBBox() for inst in groups[name]]
+        centres.append((sum((box.xMin() + box.xMax()) / 2 for box in boxes) / len(boxes) / dbu,
+                        sum((box.yMin() + box.yMax()) / 2 for box in boxes) / len(boxes) / dbu))
+    farthest = 0.0
+    far_name = ""
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not master.isSequential() or master.getName().startswith("ICG") or inst.getName().startswith("spare_"):
+            continue
+        box = inst.getBBox()
+        x = (box.xMin() + box.xMax()) / 2 / dbu
+        y = (box.yMin() + box.yMax()) / 2 / dbu
+        distance = min((abs(x - cx) + abs(y - cy) for cx, cy in centres), default=float("inf"))
+        if distance > farthest:
+            farthest = distance
+            far_name = inst.getName()
+    report("spare reach", farthest <= reach + 2.0,
+           f"farthest register {farthest:.1f} um from a group ({far_name}), reach {reach:.0f} um and 2 um of legalization")
+
+    # Inputs tied; on a revision's layout, spares in use are counted instead
+    loose = []
+    used = {}
+    for members in groups.values():
+        for inst in members:
+            master = inst.getMaster().getName()
+            if master.startswith("TIE"):
+                continue
+            pins = ["D"] if master == flop_master else \
+                   [iterm.getMTerm().getName() for iterm in inst.getITerms()
+                    if iterm.isInputSignal() and iterm.getMTerm().getSigType() not in ("POWER", "GROUND")]
+            if all(tied(inst.findITerm(pin).getNet()) for pin in pins):
+                continue
+            if eco:
+                used[master] = used.get(master, 0) + 1
+            else:
+                loose.append(f"{inst.getName()}")
+    if eco:
+        print(f"check_floorplan: spares in use: {sum(used.values())}" +
+              "".join(f", {count} {name}" for name, count in sorted(used.items())))
+    else:
+        report("spare ties", not loose, f"{len(loose)} spares with an input that no tie cell holds" +
+               (f", such as {loose[0]}" if loose else ""))
+
+    # Flops on their chains: clk spares on chains 0 to 6, pclk spares on chain 7
+    if chains is None:
+        return
+    placed_on = {}
+    for line in Path(chains).read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 3 and not line.startswith("#"):
+            placed_on[fields[2]] = int(fields[0])
+    off = []
+    for name, members in groups.items():
+        for inst in members:
+            if inst.getMaster().getName() != flop_master:
+                continue
+            chain = placed_on.get(inst.getName())
+            if chain is None or (chain == 7) != (name == "spare_pclk") or inst.findITerm("SI").getNet() is None:
+                off.append(f"{inst.getName()} on chain {chain}")
+    report("spare chains", not off, f"{len(off)} spare flops off their domain's chains" + (f", such as {off[0]}" if off else ""))
+
+
 def check_thresholds(block):
     cells = [inst.getMaster().getName() for inst in block.getInsts()
              if not inst.getMaster().isBlock() and inst.getMaster().getType() == "CORE"]
@@ -345,13 +487,16 @@ def main():
     parser.add_argument("--macros", nargs="+", required=True)
     parser.add_argument("--routed", action="store_true", help="the layout is routed, so the notch needs no blockages")
     parser.add_argument("--pending", help="list of open items, one key at the start of each line")
+    parser.add_argument("--chains", help="scan chain listing: chain, order and instance on each line")
+    parser.add_argument("--eco", action="store_true", help="a revision's layout, whose spares in use are counted")
     args = parser.parse_args()
 
     # Inputs
     platform = Path(args.platform)
     lefs = [platform / "lef/asap7_tech_1x_201209.lef", platform / "lef/asap7sc7p5t_28_L_1x_220121a.lef",
             platform / "lef/asap7sc7p5t_28_SL_1x_220121a.lef"] + [platform / f"lef/{name}.lef" for name in args.macros]
-    inputs = lefs + [Path(args.placed), Path(args.floorplan), Path(args.outline), Path(args.config)]
+    inputs = lefs + [Path(args.placed), Path(args.floorplan), Path(args.outline), Path(args.config)] + \
+             ([Path(args.chains)] if args.chains else [])
     missing = [str(path) for path in inputs if not path.is_file()]
     if missing:
         print(f"check_floorplan: FAIL inputs: missing {', '.join(missing)}")
@@ -395,10 +540,17 @@ def main():
     placed = read_layout(lefs, args.placed)
     cells, macros, utilization = check_utilization(placed, dbu, l_area)
     print(f"check_floorplan: placed utilization {100 * utilization:.1f}% inside the L ({cells:.0f} um2 cells)")
+    spare_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() / dbu / dbu
+                     for inst in placed.getInsts() if inst.getName().startswith("spare_"))
+    start_cells, start_macros, start_utilization = check_utilization(floorplan, dbu, l_area)
+    print(f"check_floorplan: starting utilization {100 * start_utilization:.1f}% without the spares and "
+          f"{100 * (start_utilization + spare_area / l_area):.1f}% with them ({spare_area:.1f} um2 of spares, "
+          f"{100 * spare_area / start_cells:.2f}% of the starting cell area)")
     check_notch(placed, dbu, notch_width, notch_height, args.routed)
     check_pins(placed, dbu, width, height, notch_width, notch_height)
     check_macros(placed, dbu, width, height, notch_width, notch_height, args.macros)
     check_scan(placed)
+    check_spares(placed, dbu, config, args.chains, args.eco)
     check_thresholds(placed)
     check_layers(placed, dbu)
 

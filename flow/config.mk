@@ -64,6 +64,19 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/check_constraints.tcl
 
+# Spare cells after global placement
+# Families and drives follow the synthesized control and datapath logic (make spare-mix). Groups
+# follow the logic's density; more are added until every register lies within the reach.
+export SPARE_GROUP_CELLS = INVx1_ASAP7_75t_L 2 AO332x1_ASAP7_75t_L 1 AO32x1_ASAP7_75t_L 1 AO21x1_ASAP7_75t_L 1 \
+                           OA332x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1 OR2x2_ASAP7_75t_L 1 AND2x2_ASAP7_75t_L 1 \
+                           NOR2x1_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1 HB1xp67_ASAP7_75t_L 1
+export SPARE_FLOP = SDFHx1_ASAP7_75t_L
+export SPARE_GROUP_FLOPS = 1
+export SPARE_PCLK_FLOPS = 4
+export SPARE_GROUPS = 40
+export SPARE_REACH = 25
+export SPARE_BIN = 10
+
 # Clock tree and routing
 include $(FLOW_DIR)/cts.mk
 include $(FLOW_DIR)/route.mk

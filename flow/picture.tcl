@@ -35,6 +35,11 @@ proc save_picture {} {
     gui::set_display_controls "Layers/M1" visible true
     gui::set_display_controls "Layers/M2" visible true
     set resolution 0.12
+
+    # Mark the spare groups
+    if {[llength [[ord::get_db_block] getInsts]] && [select -type Inst -name "spare_*" -highlight 2] == 0} {
+      puts "picture: no spare cells to mark"
+    }
   }
   if {$::env(PICTURE_MODE) eq "density"} {
     gui::set_display_controls "Heat Maps/Placement Density" visible true
