@@ -558,3 +558,6 @@ signoff: $(FLOW_OUT)/final.odb
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) NUM_CORES=$(NUM_CORES); checks=$$?; \
 	echo "signoff: command exit $$verdict, project checks exit $$checks"; \
 	test $$verdict -eq 0 && test $$checks -eq 0
+
+# Revision B, as patches on a copy of the frozen sources
+include eco/revb.mk

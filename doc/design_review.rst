@@ -294,3 +294,79 @@ run or flow run that shows the fix working. Where a run has not met the fix yet,
        The head word counts as a place while it waits in the output register.
      - The twelve bench runs traced at the ports against release 1.0 with no
        difference, and a bank-pin monitor with no fault (run 017).
+
+Revision B
+----------
+
+Revision B adds the statistics hold as an ECO on the frozen design. Its RTL
+change is fixed register by register, because a metal-only ECO on spare cells
+must reproduce it, and the plan for it was reviewed against the change request
+in the same way. Its bench run is `hold`, which runs on the patched copy of
+the sources together with the twelve runs, `event_burst` and `pair`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - HOLD as bit 1 of CONTROL. The locked `config` run writes all ones to
+       CONTROL and expects 0x00000001 back, so it would read 0x00000003 and
+       fail, and the frozen bench cases cannot change.
+     - A shadow register of its own, HOLD at 0x024, which revision A answers
+       with `pslverr`. CONTROL keeps LEARN alone.
+     - Bench run `config` on revision B, unchanged, and bench run `hold`
+       (CONTROL written with all ones leaves HOLD clear). Revision A fails
+       `hold` at its first read of 0x024.
+   * - E2
+     - high
+     - An ECO route on the routed base moves neighbouring nets and the clock
+       trunks. A trunk that moves changes the insertion, the skew and the
+       SRAM leads that sign-off of the base measured, and the frozen base
+       layers allow none of it.
+     - The touched nets are routed alone, with every other net held as a
+       special net in a scratch session, and their wiring is spliced into the
+       patched layout. The ECO compares every other net's wiring with the
+       base's.
+     - The ECO run's count of rerouted nets, the frozen check and the
+       nets_rerouted goal of the ECO's sign-off, and the clock report on the
+       ECO layout (run 026).
+   * - E3
+     - high
+     - Spare flops on `clk` alone. HOLD needs a shadow register on `pclk`,
+       and a `clk` flop there would put an unsynchronized crossing into the
+       APB register file.
+     - A group of four `pclk` scan flops at the middle of the APB register
+       file's flops, on chain 7 and the `pclk` tree.
+     - The floorplan check (spare groups, spare chains) on the base, and
+       `shadow_hold` on a `pclk` spare in the ECO, with the crossings check
+       of the ECO's sign-off (run 026).
+   * - E4
+     - medium
+     - HOLD carried with the beat, as learn travels, takes a flip-flop at each
+       stage from 3 to 11, nine beside the shadow and working registers. A
+       resolver that reads the working register needs no flip-flop of its
+       own, but a commit applied at a frame start back to back then holds
+       the last windows of the frame before, and a variant built that way
+       fails the `hold` run.
+     - Three flip-flops: the shadow and working registers and `frame_hold`,
+       which the resolver loads from the working HOLD while a beat of frame
+       row 0 or 1 is at the decide stage (specification, Statistics hold).
+     - Bench run `hold`: a COMMIT of HOLD that completes 10 cycles before a
+       frame start back to back with the frame before, and HOLD cleared at
+       the start of a frame that cuts a short held frame. Variants that load
+       `frame_hold` at frame row 3 or read the working HOLD directly fail it.
+   * - E5
+     - medium
+     - The drc check draws about a fifth of the windows, so most of the
+       ECO's new metal can go undrawn and a short or a spacing fault in it can
+       pass.
+     - Six further draws of the check on the ECO's layout, each with its own
+       seed and folder. Window coverage stays an estimate, because the
+       reports name no window.
+     - The DRC draws of run 026.

@@ -334,6 +334,11 @@ of write-only bits and of reserved bits return 0.
      - 0
      - [0] CORE_READY, [1] CONFIGURED, [2] COMMIT_PENDING (live);
        [8] FRAME_ERROR, [9] HALO_ERROR, [10] EVENT_DROPPED, [11] TRAILER_LOST (sticky, write 1 to clear)
+   * - 0x024
+     - HOLD (revision B)
+     - RW, shadow
+     - 0
+     - [0] HOLD: keep every offset and variance
    * - 0x200 + 4c
      - GAIN[c]
      - RW, shadow
@@ -345,10 +350,29 @@ CONFIGURED is high once the first commit after `rst_n` has been applied.
 
 A transfer ends with `pslverr` and has no effect in these cases:
 
-- an address that is not in the map, or a write to ID;
+- an address that is not in the map (0x024 included, in revision A), or a
+  write to ID;
 - a write of k outside 3 to 8, or of N = 0 (with `pstrb[0]` set);
 - a write to a shadow register while a commit is pending;
 - a write of 1 to COMMIT while a commit is pending or while CORE_READY is low.
+
+Revisions
+~~~~~~~~~
+
+Revision B adds the HOLD register at 0x024, and everything else on this page
+holds for both revisions. Revision A answers every access to 0x024 with
+`pslverr`, so you can tell the revisions apart by a read of HOLD. CONTROL keeps
+LEARN alone in both revisions.
+
+HOLD is a shadow register like LEARN. It takes effect at the frame start that
+applies its commit and stays with that frame to its trailer, even when frames
+arrive back to back. A frame processed with HOLD leaves every offset and
+variance as it read them, those of the overlap rows included, whatever LEARN
+holds. Its events, counts, halo values, trailer and STATUS bits are exactly
+those that it would give without HOLD, and no trailer bit shows HOLD. Only the
+residuals of later frames show that the statistics were kept. To image at high
+dose, learn on dark frames with HOLD clear, then commit HOLD with the imaging
+settings.
 
 Requests that meet
 ------------------

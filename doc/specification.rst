@@ -201,6 +201,26 @@ the end of one frame overlaps the start of the next in the pipeline. Inside the
 core a frame-start token travels with the first beat, and each stage takes the
 new values when the token reaches it.
 
+Statistics hold (revision B)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At high dose, electrons that stay under the threshold fall into windows
+without a candidate, and the quiet-window update would bias the offsets and
+variances with them. Revision B therefore adds the HOLD setting, so that you
+can learn on dark frames and then keep the statistics while you image.
+
+HOLD is a shadow setting like learn. It is committed with the rest of the set
+and travels with the frame from the frame start that applies the commit. A
+frame processed with HOLD writes every offset and variance back as it read
+them, those of both overlap sets included, whatever learn holds. Its events,
+cluster sums, counts, halo values, count stream, trailer and status are
+exactly those of the same frame without HOLD, so only the residuals of later
+frames show it. No trailer bit carries HOLD.
+
+Revision A has no HOLD. The function described elsewhere on this page is that
+of both revisions, and the figures of synthesis, layout and scan are those of
+revision A.
+
 Trailer
 ~~~~~~~
 
@@ -421,6 +441,29 @@ The window of column 0 waits for the west halo. The data that its window and
 write-back need (the word's 208 bits and columns 0 and 1 of the three rows) is
 held in registers as it passes, and is not read again from the line buffer,
 whose slot the next frame may already be using.
+
+In revision B the resolver clears the quiet bit of every decision, own and
+overlap, while its register `frame_hold` is set. The quiet bit only selects
+the new offset and variance in the update lanes, and the count, event and
+halo paths do not read it, so a cleared bit keeps both statistics and changes
+nothing else. `frame_hold` takes the working HOLD in every cycle in which a
+beat of frame row 0 or 1 is at the decide stage (stage 11), and holds
+otherwise. Three flip-flops carry HOLD in all: the shadow register on `pclk`,
+the working register, which loads with the rest of the set, and
+`frame_hold`.
+
+The rule is exact because only beats of frame rows 2 to 129 make decisions and
+beats pass the stages in order. A frame's row 0 beats reach stage 11 after the
+previous frame's last beat, whose late column 0 is decided while that beat is
+at stage 11, so the previous frame's last decision is registered at least one
+cycle before `frame_hold` changes. The frame's first quiet bits are registered
+when its frame row 2 beat 0 is in the window register at stage 10, at least 63
+cycles after its frame row 0 beat 0 was at stage 11. The working HOLD is
+loaded at the frame start and does not change before the next frame start. A
+next frame start that cuts a frame in its rows 0 and 1 can give `frame_hold`
+the next frame's value early, but such a frame makes no decision, and the next
+frame's own rows 0 and 1 load it again. Carrying HOLD with the beat, as learn
+travels, would need a flip-flop at each stage from 3 to 11 instead of one.
 
 Line-buffer access slots
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -844,6 +887,90 @@ Two bank rows of 84 um leave a band of 65 um between them for the datapath
 and the line buffers. Four banks of 33.25 um with two channels of 16.4 um fit
 the east leg's 198 um, and each channel holds the hold buffers of the two
 SRAM pin edges that face it.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the base layers carry spare cells, so that a logic fix after
+tape-out needs new metal and vias only. Each spare group holds one gate of
+each family below, a scan flop, a buffer and a delay cell for hold repair, and
+two tie cells. A TIELO cell holds every spare input and the flop's D input at
+0. The TIEHI cell is left free, so that a change can reach a constant 1 in
+metal.
+
+The families follow the synthesized control and datapath logic (`make
+spare-mix`, which gives each gate the units of the first registers that it
+feeds and leaves out the overlap store and the gain table, whose logic is
+storage). Of its 23,054 gates, 31.2% are inverters, and the eleven families
+below cover 89.1% with their usual drive. The full adder (6.0%) has no spare,
+because an adder fix needs a chain of them that a metal change cannot place.
+NAND2 and NOR2 are kept as the universal gates of any patch, and an AND-OR or
+OR-AND gate can stand in for a smaller one with inputs left tied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Cell
+     - In each group
+     - Share of the logic
+   * - INVx1
+     - 2
+     - 31.2%
+   * - AO332x1, AO32x1, AO21x1
+     - 1 each
+     - 11.1%, 9.1%, 7.2%
+   * - OA332x1, OAI22x1
+     - 1 each
+     - 6.5%, 5.5%
+   * - OR2x2, AND2x2
+     - 1 each
+     - 4.2%, 2.7%
+   * - NOR2x1, NAND2x1
+     - 1 each
+     - 1.5%, 1.2%
+   * - BUFx2, HB1xp67
+     - 1 each
+     - drive and hold repair
+   * - SDFHx1
+     - 1
+     - the design's scan flop
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - ties
+
+A `clk` group takes 1.69 um2. The flop of each group is clocked from `clk`, and a
+group of four more flops on `pclk` sits at the middle of the APB register
+file's flops. Every spare flop is on the clock tree and on a scan chain from
+the start (`clk` spares on chains 0 to 6, the `pclk` group on chain 7), so a
+change that uses one keeps both. The spare gates and their tie nets are
+dont_touch, so that repair leaves them alone. The flops are left free,
+because the clock tree builder stops at a dont_touch flop.
+
+The groups are placed after global placement and before the clock tree by
+`flow/spares.tcl`. It bins the placed cells by area on a 10 um grid, starts
+40 centres on the heaviest bins, moves them to the weighted mean of their
+bins, and then adds a group at the register farthest from any group until
+every register lies within the reach. Each group is anchored on the placed
+cell nearest its centre, so that no group falls into a channel or onto a
+macro, and detailed placement legalizes it.
+
+The reach is 25 um. A spare at distance L adds two wires of length L to a
+path, one to the spare and one back. With the platform's wire estimate (0.032
+ohm and 0.173 fF per um) and an x1 driver, which adds 5.2 ps per fF at SS and
+2.4 ps per fF at FF, each wire costs 0.90 ps per um at SS and 0.42 ps per um at
+FF, plus 0.003 ps per um2 of its own RC. At 25 um the detour costs 49 ps at
+SS. With about 30 ps for the spare gate, a one-gate change within reach fits
+the base's worst setup slack of about 100 ps without moving a cell. At FF the
+same detour through an HB1xp67 spare adds at least 14 + 24 = 38 ps, five
+times the ECO's 7 ps hold margin, so one spare delay cell within reach mends
+the hold miss of any spare flop step.
+
+With 40 centres, 18 groups were added for reach, and 58 `clk` groups and the
+`pclk` group hold 934 cells and 99.6 um2. That is 1.08% of the 9,209 um2 of
+standard cells that the floorplan starts with, near the planned 1%. The
+starting utilization is 56.8% without the spares and 56.9% with them, and the
+routed utilization of the base is 59.0%.
 
 Power
 ~~~~~

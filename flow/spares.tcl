@@ -254,7 +254,7 @@ set spare_area 0.0
 set logic_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} {
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}} {
     continue
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
