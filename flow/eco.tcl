@@ -54,7 +54,7 @@ proc clocked_registers {net} {
 # about 24 ps. The registers behind a tuned clock gate count with their gate's buffer. A size that
 # leaves a clock edge slower than ECO_LEAF_SLEW at a register is not taken, because small buffers on
 # 24 registers broke the clock slew limit of 60 ps. The nets of the leaves that changed are returned.
-proc size_leaves {sizes} {
+proc size_leaves {sizes adjust_feeders} {
   set changed {}
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -86,10 +86,54 @@ proc size_leaves {sizes} {
         lappend changed [[$driver findITerm A] getNet] [[$driver findITerm Y] getNet]
       }
       lappend errors [lindex $best 1]
+
+      # Give a leaf that no size brings near its group one feeder more or less
+      # Placement moves a leaf's registers after the tree is tuned, and a leaf of the line buffers came
+      # 12 ps early after routing, which no size within the slew limit could mend.
+      if {$adjust_feeders && [lindex $best 1] > $::env(ECO_LEAF_FEEDER_ERROR)} {
+        set offset [expr {[mean_of [lmap pin $pins {clock_arrival $pin slow}]] - $target}]
+        lappend changed {*}[adjust_feeder $driver [expr {$offset < 0}]]
+        puts [format "eco: %s %.1f ps off its group, one feeder %s" [$driver getName] $offset [expr {$offset < 0 ? "added" : "taken out"}]]
+      }
     }
     puts [format "eco: %s leaves within %.1f ps of their mean arrival %.1f ps" $group [tcl::mathfunc::max {*}$errors] $target]
   }
   return $changed
+}
+
+# Add a feeder in front of a leaf buffer, or take out the feeder that drives it
+proc adjust_feeder {driver add} {
+  set block [ord::get_db_block]
+  set input [$driver findITerm A]
+  set net [$input getNet]
+  set feeder NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set feeder [$iterm getInst]
+    }
+  }
+  if {$add} {
+    set name "[regsub {_buffer$} [$driver getName] {}]_feeder_eco"
+    set feeder [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_FEEDER_BUFFER)] $name]
+    set box [$driver getBBox]
+    $feeder setLocation [$box xMin] [$box yMin]
+    $feeder setPlacementStatus PLACED
+    set feed_net [odb::dbNet_create $block "${name}_net"]
+    $feed_net setSigType CLOCK
+    $input disconnect
+    [$feeder findITerm A] connect $net
+    [$feeder findITerm Y] connect $feed_net
+    $input connect $feed_net
+    return [list $net $feed_net]
+  }
+  if {$feeder eq "NULL" || ![string match *_feeder_* [$feeder getName]]} {
+    return {}
+  }
+  set feed_net [[$feeder findITerm A] getNet]
+  $input disconnect
+  $input connect $feed_net
+  odb::dbInst_destroy $feeder
+  return [list $feed_net $net]
 }
 
 # Size each SRAM's clock buffer for the lead on the routed tree
@@ -162,6 +206,9 @@ proc clear_wires {nets} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+    }
   }
 }
 
@@ -170,7 +217,7 @@ proc clear_wires {nets} {
 # left to the repair that follows.
 proc size_and_route {sizes lead remove_feeders route_args} {
   global_route -start_incremental
-  clear_wires [concat [size_leaves $sizes] [size_srams $sizes $lead $remove_feeders]]
+  clear_wires [concat [size_leaves $sizes $remove_feeders] [size_srams $sizes $lead $remove_feeders]]
   global_route -end_incremental
   detailed_route {*}$route_args
 }

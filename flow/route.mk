@@ -19,5 +19,8 @@ export ECO_SRAM_BUFFERS = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_
 # the ECO's own extraction of the same wires (run 018), so the ECO aims 3 ps under the 30 ps that the
 # tree aims at.
 export ECO_SRAM_LEAD = 27
+# A leaf that no size brings within this many picoseconds of its group's mean arrival gets one feeder
+# more, or one less, before the repair
+export ECO_LEAF_FEEDER_ERROR = 6
 # Slowest clock edge at a register that a resized leaf may give, at the slow corner
 export ECO_LEAF_SLEW = 52
