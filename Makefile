@@ -550,14 +550,62 @@ PROJECT_CHECKS := equivalence-final check-floorplan-final check-floorplan-spares
                   clock-report clock-report-bad liberty-boundary liberty-boundary-bad pair-timing pair-timing-bad \
                   handoff-check handoff-check-bad
 
+# Revision B: the ECO's layout, the patched sources and their own views and checks, under build/eco1
+ECO1_DIR := $(BUILD_DIR)/eco1
+ECO1_CONFIG := signoff/$(DESIGN_NAME)_eco1.toml
+ECO1_CHECKS := check-floorplan-final reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad \
+               clock-report liberty-boundary liberty-boundary-bad pair-timing pair-timing-bad handoff-check handoff-check-bad
+# Checks of the ECO against the base, and the proof against the synthesis of the patched RTL
+ECO1_BASE_CHECKS := eco-bench eco-bench-reva eco1-registers-bad eco1-check eco1-check-bad eco1-equivalence \
+                    eco1-equivalence-bad eco1-timing abstract-eco1
+ECO1_VARS = FLOW_OUT=$(ECO1_DIR)/flow SYNTH_DIR=$(ECO1_DIR)/synth DESIGN_JSON=$(ECO1_DIR)/src/design.json \
+            VIEWS_DIR=$(ECO1_DIR)/views CHECKS_OUT=$(ECO1_DIR)/checks BOUNDARY_DIR=$(ECO1_DIR)/checks/liberty_boundary \
+            PAIR_DIR=$(ECO1_DIR)/checks/pair_timing HANDOFF_CHECK_DIR=$(ECO1_DIR)/checks/handoff_views \
+            FLOORPLAN_DEF=$(FLOW_OUT)/floorplan.def FLOORPLAN_FLAGS=--eco SCAN_CHAINS=$(FLOW_OUT)/scan_chains_cts.txt \
+            CLOCK_STAGES="route=$(FLOW_OUT)/final.def final=$(ECO1_DIR)/flow/final.def" \
+            CLOCK_SPEFS="SS=$(ECO1_DIR)/views/$(DESIGN_NAME)_ss.spef TT=$(ECO1_DIR)/views/$(DESIGN_NAME)_tt.spef FF=$(ECO1_DIR)/views/$(DESIGN_NAME)_ff.spef"
+ECO1_MAKE = $(MAKE) --no-print-directory $(ECO1_VARS) -o $(ECO1_DIR)/flow/final.odb NUM_CORES=$(NUM_CORES)
+
+.PHONY: signoff-base signoff-eco1 handoff-eco1 abstract-eco1
+
+# The ECO keeps the base's abstract and pin order
+abstract-eco1: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).pins
+	$(ECO1_MAKE) $(ECO1_DIR)/views/$(DESIGN_NAME).lef
+	cmp $(VIEWS_DIR)/$(DESIGN_NAME).pins $(ECO1_DIR)/views/$(DESIGN_NAME).pins
+	grep -v '^#' $(VIEWS_DIR)/$(DESIGN_NAME).lef > $(ECO1_DIR)/views/base_abstract.lef
+	grep -v '^#' $(ECO1_DIR)/views/$(DESIGN_NAME).lef > $(ECO1_DIR)/views/revision_abstract.lef
+	cmp $(ECO1_DIR)/views/base_abstract.lef $(ECO1_DIR)/views/revision_abstract.lef
+	@echo "abstract-eco1: LEF and pin order equal the base's"
+
+handoff-eco1: $(ECO1_DIR)/flow/final.odb
+	$(ECO1_MAKE) handoff
+
 # SIGNOFF_FLAGS=--record adds the run to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff: $(FLOW_OUT)/final.odb
+signoff-base: $(FLOW_OUT)/final.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS); verdict=$$?; \
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) NUM_CORES=$(NUM_CORES); checks=$$?; \
-	echo "signoff: command exit $$verdict, project checks exit $$checks"; \
+	echo "signoff: base command exit $$verdict, project checks exit $$checks"; \
 	test $$verdict -eq 0 && test $$checks -eq 0
+
+signoff-eco1: $(ECO1_DIR)/flow/final.odb
+	signoff run $(ECO1_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS); verdict=$$?; \
+	$(MAKE) --no-print-directory -k $(ECO1_BASE_CHECKS) NUM_CORES=$(NUM_CORES); base_checks=$$?; \
+	$(ECO1_MAKE) -k $(ECO1_CHECKS); checks=$$?; test $$base_checks -eq 0 || checks=$$base_checks; \
+	echo "signoff: revision B command exit $$verdict, project checks exit $$checks"; \
+	test $$verdict -eq 0 && test $$checks -eq 0
+
+# Sign-off: the base and revision B, each by the command and then by every check of the project's
+# own, including each check's refusal of its bad input
+signoff: $(FLOW_OUT)/final.odb $(ECO1_DIR)/flow/final.odb
+	$(MAKE) --no-print-directory signoff-base; base=$$?; \
+	$(MAKE) --no-print-directory signoff-eco1; revision=$$?; \
+	echo "signoff: base exit $$base, revision B exit $$revision"; \
+	test $$base -eq 0 && test $$revision -eq 0
 
 # Revision B, as patches on a copy of the frozen sources
 include eco/revb.mk
+
+# The metal-only ECO of revision B on the spare cells of the base
+include eco/eco1.mk
