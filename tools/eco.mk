@@ -1,5 +1,8 @@
 # Tool commands of the ECOs
 
+# Scripts that the ECO's proof runs
+ECO_PROOF_SCRIPTS := tools/eqcheck_job.py
+
 # Synthesis of a patched copy of the RTL, with the settings of the frozen design
 # $(1): output folder, $(2): file listing the patched RTL
 SYNTHESIZE_VARIANT = mkdir -p $(1) && \
