@@ -557,7 +557,7 @@ ECO1_CHECKS := check-floorplan-final reset-xcheck reset-xcheck-bad scan-shift sc
                clock-report liberty-boundary liberty-boundary-bad pair-timing pair-timing-bad handoff-check handoff-check-bad
 # Checks of the ECO against the base, and the proof against the synthesis of the patched RTL
 ECO1_BASE_CHECKS := eco-bench eco-bench-reva eco1-registers-bad eco1-check eco1-check-bad eco1-equivalence \
-                    eco1-equivalence-bad eco1-timing abstract-eco1
+                    eco1-equivalence-bad eco1-timing abstract-eco1 gds-xor-eco1 gds-xor-eco1-bad
 ECO1_VARS = FLOW_OUT=$(ECO1_DIR)/flow SYNTH_DIR=$(ECO1_DIR)/synth DESIGN_JSON=$(ECO1_DIR)/src/design.json \
             VIEWS_DIR=$(ECO1_DIR)/views CHECKS_OUT=$(ECO1_DIR)/checks BOUNDARY_DIR=$(ECO1_DIR)/checks/liberty_boundary \
             PAIR_DIR=$(ECO1_DIR)/checks/pair_timing HANDOFF_CHECK_DIR=$(ECO1_DIR)/checks/handoff_views \
@@ -566,7 +566,7 @@ ECO1_VARS = FLOW_OUT=$(ECO1_DIR)/flow SYNTH_DIR=$(ECO1_DIR)/synth DESIGN_JSON=$(
             CLOCK_SPEFS="SS=$(ECO1_DIR)/views/$(DESIGN_NAME)_ss.spef TT=$(ECO1_DIR)/views/$(DESIGN_NAME)_tt.spef FF=$(ECO1_DIR)/views/$(DESIGN_NAME)_ff.spef"
 ECO1_MAKE = $(MAKE) --no-print-directory $(ECO1_VARS) -o $(ECO1_DIR)/flow/final.odb NUM_CORES=$(NUM_CORES)
 
-.PHONY: signoff-base signoff-eco1 handoff-eco1 abstract-eco1
+.PHONY: signoff-base signoff-eco1 handoff-eco1 abstract-eco1 gds-xor-eco1 gds-xor-eco1-bad
 
 # The ECO keeps the base's abstract and pin order
 abstract-eco1: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).pins
@@ -579,6 +579,24 @@ abstract-eco1: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).pins
 
 handoff-eco1: $(ECO1_DIR)/flow/final.odb
 	$(ECO1_MAKE) handoff
+
+# Mask layers in which revision B's GDS differs from the base's; only metal and via layers may
+METAL_LAYERS := 18/0 19/0 21/0 20/0 25/0 30/0 35/0 40/0 45/0 50/0 55/0 60/0 65/0 70/0 75/0 80/0 85/0 90/0 95/0
+GDS_XOR = $(PYTHON_EXE) checks/gds_xor.py $(1) $(2) --may-differ $(METAL_LAYERS) -o $(3)
+
+gds-xor-eco1: $(FLOW_OUT)/final.gds $(ECO1_DIR)/flow/final.gds
+	mkdir -p $(ECO1_DIR)/checks
+	$(call GDS_XOR,$(FLOW_OUT)/final.gds,$(ECO1_DIR)/flow/final.gds,$(ECO1_DIR)/checks/gds_xor.txt)
+
+# The comparison must refuse a GDS with one inverter moved
+gds-xor-eco1-bad: $(ECO1_DIR)/flow/final.gds
+	mkdir -p $(ECO1_DIR)/checks/gds_xor_bad
+	$(PYTHON_EXE) tests/cases/gds_xor_bad/move_cell.py $< $(ECO1_DIR)/checks/gds_xor_bad/moved.gds
+	if $(call GDS_XOR,$<,$(ECO1_DIR)/checks/gds_xor_bad/moved.gds,$(ECO1_DIR)/checks/gds_xor_bad/gds_xor.txt) \
+	     > $(ECO1_DIR)/checks/gds_xor_bad.log 2>&1; then \
+	  echo "gds-xor-eco1-bad: the moved inverter passed"; exit 1; fi
+	grep "FAIL layers outside the allowed set differ: .*7/0" $(ECO1_DIR)/checks/gds_xor_bad.log
+	@echo "gds-xor-eco1-bad: refused as expected"
 
 # SIGNOFF_FLAGS=--record adds the run to runs/signoff.csv
 SIGNOFF_FLAGS ?=

@@ -128,7 +128,7 @@ eco1-timing: $(ECO1_FLOW_OUT)/final.odb $(ECO1_DIR)/registers.txt flow/eco_timin
 	$(call ECO_TIMING,eco1,$(ECO1_FLOW_OUT)/final.odb,FF,shift,$(ECO1_LAYOUT)/spares.txt)
 
 # Equivalence of the ECO's layout and the synthesis of the patched RTL
-$(ECO1_FLOW_OUT)/equivalence.ok: $(ECO1_FLOW_OUT)/final.odb $(ECO1_SYNTH_NETLIST) tools/eqcheck_job.py flow/eco_netlist.tcl \
+$(ECO1_FLOW_OUT)/equivalence.ok: $(ECO1_FLOW_OUT)/final.odb $(ECO1_SYNTH_NETLIST) $(ECO_PROOF_SCRIPTS) flow/eco_netlist.tcl \
     flow/drop_outputs.py
 	$(call eco_layout_equivalence,$(ECO1_FLOW_OUT)/final.odb,$(realpath $(BUILD_DIR))/eco1/equivalence,$(ECO1_SYNTH_DIR),\
 	  $(ECO1_LAYOUT)/spares.txt,0)
