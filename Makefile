@@ -215,10 +215,13 @@ picture: $(FLOW_OUT)/placed.odb
 picture-congestion: $(FLOW_OUT)/global_route.odb
 	$(call PICTURE,congestion,$(FLOW_OUT)/global_route.def,$(FLOW_OUT)/congestion.png)
 
-# The final layout is drawn at 0.12 um a pixel, so that the cell rows show, and kept small
+# The final layout is drawn at 0.12 um a pixel, so that the cell rows show, with a yellow circle round each
+# spare group, and kept small
 picture-final: $(FLOW_OUT)/final.odb
 	$(call PICTURE,layout,$(FLOW_OUT)/final.def,$(FLOW_OUT)/layout_full.png)
-	convert $(FLOW_OUT)/layout_full.png -resize 760x -colors 64 PNG8:$(FLOW_OUT)/layout.png
+	python3 flow/picture_spares.py $(FLOW_OUT)/final.def --resolution 0.12 > $(FLOW_OUT)/spare_circles.txt
+	convert $(FLOW_OUT)/layout_full.png -fill none -stroke yellow -strokewidth 10 -draw "$$(cat $(FLOW_OUT)/spare_circles.txt)" \
+	  -resize 760x -colors 64 PNG8:$(FLOW_OUT)/layout.png
 	@echo "picture: $(FLOW_OUT)/layout.png"
 
 # Four-state reset simulation, from X and from random two-state starts

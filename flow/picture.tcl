@@ -35,11 +35,6 @@ proc save_picture {} {
     gui::set_display_controls "Layers/M1" visible true
     gui::set_display_controls "Layers/M2" visible true
     set resolution 0.12
-
-    # Mark the spare groups
-    if {[llength [[ord::get_db_block] getInsts]] && [select -type Inst -name "spare_*" -highlight 2] == 0} {
-      puts "picture: no spare cells to mark"
-    }
   }
   if {$::env(PICTURE_MODE) eq "density"} {
     gui::set_display_controls "Heat Maps/Placement Density" visible true
@@ -47,6 +42,11 @@ proc save_picture {} {
     gui::set_heatmap Placement GridY 4
     gui::set_heatmap Placement rebuild
   }
-  save_image -resolution $resolution $::env(IMAGE_FILE)
+
+  # Draw the die exactly, so that marks added later fall on their places
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
+  save_image -resolution $resolution -area $area $::env(IMAGE_FILE)
 }
 gui::show save_picture false
