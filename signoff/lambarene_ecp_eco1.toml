@@ -56,13 +56,13 @@ model = ["tb/models/fakeram7_64x256.sv"]
 [[extra_bench]]
 top = "lambarene_ecp_tb"
 files = ["build/eco1/src/tb/lambarene_ecp_tb.sv"]
-plusargs = ["+test=event_burst", "+cases=build/eco1/src/tests/cases"]
+plusargs = ["+test=event_burst +cases=build/eco1/src/tests/cases"]
 
 # The statistics hold of revision B; the bench takes twelve runs at most, and they are the frozen ones
 [[extra_bench]]
 top = "lambarene_ecp_tb"
 files = ["build/eco1/src/tb/lambarene_ecp_tb.sv"]
-plusargs = ["+test=hold", "+cases=build/eco1/src/tests/cases"]
+plusargs = ["+test=hold +cases=build/eco1/src/tests/cases"]
 
 # Scan flops are swapped in after the floorplan and stitched after global placement
 [[inserted]]
