@@ -10,6 +10,11 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Repair hold into the SRAMs with room of their own
+# Sign-off read the hold at a bank's data pins 7 ps or more under this extraction's figure (run 027).
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
+set_clock_uncertainty -hold $::env(ECO_SRAM_HOLD_UNCERTAINTY) $sram_clock_pins
+
 # Report the worst setup and hold slack over both corners, and the broken limits
 proc report_corners {stage} {
   with_output_to_variable setup {report_worst_slack -max -digits 1}

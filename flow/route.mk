@@ -11,6 +11,8 @@ export ROUTE_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 # Hold is repaired to 7 ps beyond the 8 ps uncertainty: the room that flat timing of the chip takes, and
 # the 1 ps by which sign-off extraction read the worst hold path below the ECO's own (run 024)
 export ECO_HOLD_MARGIN = 7
+# Hold uncertainty at the SRAM clock pins in the ECO: the 8 ps of every clock and 8 ps more
+export ECO_SRAM_HOLD_UNCERTAINTY = 16
 # Sizes that the ECO may give each SRAM's own clock buffer to set its lead
 export ECO_SRAM_BUFFERS = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL \
                           BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
