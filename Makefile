@@ -560,7 +560,7 @@ ECO1_CHECKS := check-floorplan-final reset-xcheck reset-xcheck-bad scan-shift sc
                clock-report liberty-boundary liberty-boundary-bad pair-timing pair-timing-bad handoff-check handoff-check-bad
 # Checks of the ECO against the base, and the proof against the synthesis of the patched RTL
 ECO1_BASE_CHECKS := eco-bench eco-bench-reva eco1-registers-bad eco1-check eco1-check-bad eco1-equivalence \
-                    eco1-equivalence-bad eco1-timing abstract-eco1 gds-xor-eco1 gds-xor-eco1-bad
+                    eco1-equivalence-bad eco1-timing abstract-eco1 abstract-eco1-bad gds-xor-eco1 gds-xor-eco1-bad
 ECO1_VARS = FLOW_OUT=$(ECO1_DIR)/flow SYNTH_DIR=$(ECO1_DIR)/synth DESIGN_JSON=$(ECO1_DIR)/src/design.json \
             VIEWS_DIR=$(ECO1_DIR)/views CHECKS_OUT=$(ECO1_DIR)/checks BOUNDARY_DIR=$(ECO1_DIR)/checks/liberty_boundary \
             PAIR_DIR=$(ECO1_DIR)/checks/pair_timing HANDOFF_CHECK_DIR=$(ECO1_DIR)/checks/handoff_views \
@@ -569,16 +569,25 @@ ECO1_VARS = FLOW_OUT=$(ECO1_DIR)/flow SYNTH_DIR=$(ECO1_DIR)/synth DESIGN_JSON=$(
             CLOCK_SPEFS="SS=$(ECO1_DIR)/views/$(DESIGN_NAME)_ss.spef TT=$(ECO1_DIR)/views/$(DESIGN_NAME)_tt.spef FF=$(ECO1_DIR)/views/$(DESIGN_NAME)_ff.spef"
 ECO1_MAKE = $(MAKE) --no-print-directory $(ECO1_VARS) -o $(ECO1_DIR)/flow/final.odb NUM_CORES=$(NUM_CORES)
 
-.PHONY: signoff-base signoff-eco1 handoff-eco1 abstract-eco1 gds-xor-eco1 gds-xor-eco1-bad
+.PHONY: signoff-base signoff-eco1 handoff-eco1 abstract-eco1 abstract-eco1-bad gds-xor-eco1 gds-xor-eco1-bad
 
-# The ECO keeps the base's abstract and pin order
+# The ECO keeps the base's outline, pins and pin order; its obstructions follow its wiring
+ABSTRACT_COMPARE = python3 checks/lef_compare.py --base-lef $(VIEWS_DIR)/$(DESIGN_NAME).lef --base-pins $(VIEWS_DIR)/$(DESIGN_NAME).pins \
+                   --lef $(1) --pins $(ECO1_DIR)/views/$(DESIGN_NAME).pins
+
 abstract-eco1: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).pins
 	$(ECO1_MAKE) $(ECO1_DIR)/views/$(DESIGN_NAME).lef
-	cmp $(VIEWS_DIR)/$(DESIGN_NAME).pins $(ECO1_DIR)/views/$(DESIGN_NAME).pins
-	grep -v '^#' $(VIEWS_DIR)/$(DESIGN_NAME).lef > $(ECO1_DIR)/views/base_abstract.lef
-	grep -v '^#' $(ECO1_DIR)/views/$(DESIGN_NAME).lef > $(ECO1_DIR)/views/revision_abstract.lef
-	cmp $(ECO1_DIR)/views/base_abstract.lef $(ECO1_DIR)/views/revision_abstract.lef
-	@echo "abstract-eco1: LEF and pin order equal the base's"
+	$(call ABSTRACT_COMPARE,$(ECO1_DIR)/views/$(DESIGN_NAME).lef)
+
+# The comparison must refuse an abstract with one halo pin moved off the east edge
+abstract-eco1-bad: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).pins
+	$(ECO1_MAKE) $(ECO1_DIR)/views/$(DESIGN_NAME).lef
+	sed -f tests/cases/handoff_bad/pin_off_edge.sed $(ECO1_DIR)/views/$(DESIGN_NAME).lef > $(ECO1_DIR)/views/moved_pin.lef
+	! cmp -s $(ECO1_DIR)/views/$(DESIGN_NAME).lef $(ECO1_DIR)/views/moved_pin.lef
+	if $(call ABSTRACT_COMPARE,$(ECO1_DIR)/views/moved_pin.lef) > $(ECO1_DIR)/views/abstract_bad.log 2>&1; then \
+	  echo "abstract-eco1-bad: the moved pin passed"; exit 1; fi
+	grep "FAIL 1 pins differ in their shapes, such as halo_e_in\[0\]" $(ECO1_DIR)/views/abstract_bad.log
+	@echo "abstract-eco1-bad: refused as expected"
 
 handoff-eco1: $(ECO1_DIR)/flow/final.odb
 	$(ECO1_MAKE) handoff
