@@ -569,7 +569,7 @@ ECO1_VARS = FLOW_OUT=$(ECO1_DIR)/flow SYNTH_DIR=$(ECO1_DIR)/synth DESIGN_JSON=$(
             CLOCK_SPEFS="SS=$(ECO1_DIR)/views/$(DESIGN_NAME)_ss.spef TT=$(ECO1_DIR)/views/$(DESIGN_NAME)_tt.spef FF=$(ECO1_DIR)/views/$(DESIGN_NAME)_ff.spef"
 ECO1_MAKE = $(MAKE) --no-print-directory $(ECO1_VARS) -o $(ECO1_DIR)/flow/final.odb NUM_CORES=$(NUM_CORES)
 
-.PHONY: signoff-base signoff-eco1 handoff-eco1 abstract-eco1 abstract-eco1-bad gds-xor-eco1 gds-xor-eco1-bad
+.PHONY: signoff-base signoff-eco1 checks-eco1 handoff-eco1 abstract-eco1 abstract-eco1-bad gds-xor-eco1 gds-xor-eco1-bad
 
 # The ECO keeps the base's outline, pins and pin order; its obstructions follow its wiring
 ABSTRACT_COMPARE = python3 checks/lef_compare.py --base-lef $(VIEWS_DIR)/$(DESIGN_NAME).lef --base-pins $(VIEWS_DIR)/$(DESIGN_NAME).pins \
@@ -619,10 +619,16 @@ signoff-base: $(FLOW_OUT)/final.odb
 	echo "signoff: base command exit $$verdict, project checks exit $$checks"; \
 	test $$verdict -eq 0 && test $$checks -eq 0
 
+# Every check of the project's own on revision B, against the base and on its own layout
+checks-eco1: $(ECO1_DIR)/flow/final.odb
+	$(MAKE) --no-print-directory -k $(ECO1_BASE_CHECKS) NUM_CORES=$(NUM_CORES); base_checks=$$?; \
+	$(ECO1_MAKE) -k $(ECO1_CHECKS); checks=$$?; \
+	echo "checks-eco1: against the base exit $$base_checks, on the layout exit $$checks"; \
+	test $$base_checks -eq 0 && test $$checks -eq 0
+
 signoff-eco1: $(ECO1_DIR)/flow/final.odb
 	signoff run $(ECO1_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS); verdict=$$?; \
-	$(MAKE) --no-print-directory -k $(ECO1_BASE_CHECKS) NUM_CORES=$(NUM_CORES); base_checks=$$?; \
-	$(ECO1_MAKE) -k $(ECO1_CHECKS); checks=$$?; test $$base_checks -eq 0 || checks=$$base_checks; \
+	$(MAKE) --no-print-directory checks-eco1 NUM_CORES=$(NUM_CORES); checks=$$?; \
 	echo "signoff: revision B command exit $$verdict, project checks exit $$checks"; \
 	test $$verdict -eq 0 && test $$checks -eq 0
 
