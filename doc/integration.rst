@@ -5,8 +5,8 @@ LAMBARENE-ECP is delivered as a hard macro for ASAP7 that you array sixteen
 times, four copies a row in four rows, abutted east to west, with a routing
 channel between the rows. This page says what the chip must provide around
 each copy and how to time it. Ports and registers are in the interface guide.
-The figures come from the release run of release 1.2 (run 024) unless a table says
-otherwise.
+The figures come from the release run of release 1.3 (run 027), on the base,
+unless a table or section says otherwise.
 
 Abutment and pin order
 ----------------------
@@ -145,13 +145,13 @@ shifted by the arrival that the routed tree gives at each corner:
      - TT
      - FF
    * - `clk`
-     - 285.0 ps
-     - 220.8 ps
-     - 187.0 ps
+     - 283.9 ps
+     - 218.6 ps
+     - 184.0 ps
    * - `pclk`
-     - 125.5 ps
-     - 95.8 ps
-     - 80.0 ps
+     - 126.4 ps
+     - 96.2 ps
+     - 80.1 ps
 
 Each hand-off SDC states in its header the arrival that it was built from,
 measured in OpenSTA on the views' SPEF, and the register that the sign-off
@@ -323,6 +323,45 @@ derates, while the clock-to-output arcs are nominal, so set the same derates
 on cell delays at the chip. Time the models with propagated clocks, as the
 next section explains.
 
+Revisions
+~~~~~~~~~
+
+Release 1.3 delivers two revisions on the same base layers. Revision A is the
+base, the design of the frozen RTL with its spare cells. Revision B adds the
+statistics hold (the HOLD register at 0x024 of the interface guide) as a
+metal-only ECO on the spares of the base. `make handoff` writes revision A's
+views into `build/views/` and `make handoff-eco1` writes revision B's into
+`build/eco1/views/`:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - View
+     - Revisions
+   * - `lambarene_ecp.lef`, `lambarene_ecp.pins`
+     - One view for both: revision B's abstract and pin order equal the
+       base's, and `make abstract-eco1` compares them
+   * - `lambarene_ecp.gds`
+     - One for each revision; they differ only in metal and via layers
+   * - `lambarene_ecp.v`
+     - One for each revision; revision B's uses spare cells that revision
+       A leaves tied
+   * - `lambarene_ecp_{ss,tt,ff}.spef`
+     - One for each revision
+   * - `lambarene_ecp_{func,shift}_{ss,tt,ff}.lib` and `.sdc`
+     - One for each revision
+
+Floorplan, power grid and abstract are the same for both, so the chip can be
+planned once and take either revision's GDS. Time and simulate the chip with
+the netlist, SPEF and models of the revision that it carries. Software tells
+the revisions apart by an access to 0x024, which revision A answers with
+`pslverr`.
+
+The base holds 58 spare groups on `clk` and one of four flops on `pclk`
+(specification, Spare cells). Each spare flop is on a scan chain, so the scan
+chain lengths are those of the base in both revisions.
+
 Scan shift across an abutment
 -----------------------------
 
@@ -359,7 +398,9 @@ models of run 024 that made the worst hold at SS 316.9 ps instead of
 241.1 ps, which is 75.7 ps too optimistic, and moved the worst setup by
 20.4 ps.
 
-The figures below come from the shift models of run 024. A netlist
+The figures below come from the shift models of release 1.2 (run 024) and
+were not measured again on release 1.3, whose models moved by less than a
+picosecond at the boundary (run 027). A netlist
 `abut.v` instantiated the block twice, as `u_west` and `u_east`, with shared
 `clk`, `pclk` and `scan_en`, and `u_west/scan_out[j]` joined to
 `u_east/scan_in[j]`. OpenSTA timed it on the shift model of each corner, with
@@ -447,36 +488,36 @@ copies with equal arrivals (`make pair-timing`):
      - Setup, FF
      - Hold, FF
    * - Halo, west copy to east, functional
-     - +524.8 ps
-     - +215.9 ps
-     - +736.7 ps
-     - +99.5 ps
+     - +556.0 ps
+     - +192.6 ps
+     - +748.6 ps
+     - +91.5 ps
    * - Halo, east copy to west, functional
-     - +513.2 ps
-     - +234.2 ps
-     - +726.3 ps
-     - +110.7 ps
+     - +542.3 ps
+     - +229.7 ps
+     - +749.3 ps
+     - +105.3 ps
    * - Scan, west copy to east, functional constraints
-     - +479.5 ps
-     - +241.2 ps
-     - +701.7 ps
-     - +135.1 ps
+     - +467.5 ps
+     - +179.5 ps
+     - +686.4 ps
+     - +86.4 ps
    * - Halo and scan, scan shift
-     - +9,401 ps or more
-     - +215.9 ps or more
-     - +9,596 ps or more
-     - +99.5 ps or more
+     - +9,302 ps or more
+     - +179.5 ps or more
+     - +9,558 ps or more
+     - +86.4 ps or more
 
 The pair is timed with both copies' `clk` pins at the same arrival. A later
 arrival at the capturing copy eats its hold slack, so keep the skew between
-the `clk` pins of abutted copies well under the 99.5 ps of the worst halo
+the `clk` pins of abutted copies well under the 91.5 ps of the worst halo
 hold path at FF.
 
-Hold inside the block is repaired to 6 ps beyond the 8 ps uncertainty, on
-the block's own extracted wires. Flat timing of the whole chip moves a
-block's hold by a few picoseconds, and those 6 ps are meant to cover that.
-In this release the sign-off parasitics leave one scan step at +5.7 ps, so
-that step has 5.7 ps for it.
+Hold inside the block is repaired to 7 ps beyond the 8 ps uncertainty, and
+to 8 ps more into the SRAMs, on the block's own extracted wires. Flat timing
+of the whole chip moves a block's hold by a few picoseconds, and those 7 ps
+are meant to cover that. In this release the sign-off parasitics leave every
+path at +11.6 ps or more at FF, in both revisions.
 
 Known limits and open items
 ---------------------------
@@ -488,16 +529,18 @@ Known limits and open items
    * - Item
      - Status
    * - SRAM clock lead
-     - Every SRAM leads each of its input registers by 21.0 to 36.9 ps at
+     - Every SRAM leads each of its input registers by 21.1 to 35.8 ps at
        SS, inside the 20 to 40 ps window. Hold at every SRAM input is met
-       at FF by 11.2 ps or more in the sign-off timing.
+       at FF by 11.6 ps or more in the sign-off timing.
    * - Starting utilization
-     - 56.8% of the L at the floorplan against 53% (open); the outline is
-       the frozen one that your array is planned on.
+     - 56.8% of the L at the floorplan against 53% without the spares, and
+       56.9% with them (open); the outline is the frozen one that your array
+       is planned on.
    * - Global routing
-     - Five gcell edges one track over the capacity left after the
+     - Three gcell edges one track over the capacity left after the
        pin-access reserve before detailed routing, each with free tracks;
-       detailed routing ends with no violation.
+       detailed routing ends with no violation, and so does revision B's
+       route.
    * - Liberty models
      - One model per mode and corner. Figures that rest on the SRAM views
        are estimates, because the SRAM views are typical only.

@@ -970,7 +970,7 @@ With 40 centres, 18 groups were added for reach, and 58 `clk` groups and the
 `pclk` group hold 934 cells and 99.6 um2. That is 1.08% of the 9,209 um2 of
 standard cells that the floorplan starts with, near the planned 1%. The
 starting utilization is 56.8% without the spares and 56.9% with them, and the
-routed utilization of the base is 59.0%.
+routed utilization of the base is 59.1% in release 1.3.
 
 Power
 ~~~~~
