@@ -210,3 +210,27 @@ unless the record says otherwise; before the clock tree they use ideal clocks.
      - 5 tracks over the adjusted capacity, all with free tracks
      - 0
      - SIGNOFF PASS, 28 passed; every project check passed; starting utilization open; 44,883 cells
+   * - `025-spare-base`
+     - spare cells after global placement, hold margin 7 ps, a feeder more or less for far-off SRAM leaves, 8 ps more hold room at the SRAMs
+     - +98.2
+     - 0
+     - +6.4, +5.0, +11.6 (b13, exp25, exp26)
+     - 3 tracks over the adjusted capacity, all with free tracks
+     - 0
+     - SIGNOFF PASS, 29 passed; clock report missed the SRAM lead window until the leaf feeders (exp25); 934 spares, 1.08% of the cell area
+   * - `026-eco-revision-b`
+     - revision B as a metal-only ECO on 61 spares, 120 nets rerouted with the rest held
+     - +90.7 (layout tool)
+     - 0
+     - +11.7 (layout tool)
+     - (no global route; 0 router violations)
+     - 0 (seed 1 on exp25)
+     - proved equal to the patched RTL's synthesis; only M2 to M6 and V1 to V5 differ from the base
+   * - `027-release-1.3`
+     - `make signoff` from a clean checkout for the base and revision B, release bars of both, six more DRC draws on revision B
+     - +98.2 (B: +98.0)
+     - 0
+     - +11.6 (B: +11.4)
+     - 3 tracks over the adjusted capacity, all with free tracks
+     - 0
+     - SIGNOFF PASS, 28 and 29 passed; every project check passed on both layouts; starting utilization open; 44,883 cells
