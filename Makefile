@@ -17,6 +17,10 @@ SYNTH_DIR := $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 FLOW_OUT := $(BUILD_DIR)/flow
 
+# Functional constraints that synthesis and layout close to: the 1.2 GHz grade, whose layout is also
+# signed off at the specification's 1.0 GHz with constraints/func.sdc
+FLOW_FUNC_SDC ?= constraints/func_g12.sdc
+
 .PHONY: all synth outline check-constraints floorplan spares spare-mix stitch place cts global-route route eco final power-sources equivalence equivalence-placed equivalence-final early \
         check-floorplan check-floorplan-bad check-floorplan-spares-bad scan-steps scan-steps-bad check-floorplan-final picture picture-congestion picture-final handoff signoff clean
 all: place
@@ -47,7 +51,7 @@ outline: $(OUTLINE_FILE)
 
 # Constraints of every mode on the synthesized netlist
 CHECK_LIBS := $(SYNTH_LIBS)
-CHECK_SDCS := constraints/func.sdc constraints/shift.sdc flow/$(DESIGN_NAME).sdc
+CHECK_SDCS := constraints/func.sdc constraints/func_g12.sdc constraints/shift.sdc flow/$(DESIGN_NAME).sdc
 
 $(FLOW_OUT)/constraints.ok: $(SYNTH_NETLIST) $(CHECK_SDCS) flow/check_sdc.tcl flow/check_constraints.tcl tools/check_run.tcl | $(FLOW_OUT)
 	for sdc in $(CHECK_SDCS); do \
@@ -65,12 +69,12 @@ ORFS_DIR := $(abspath $(FLOW_OUT))/orfs
 RESULTS_DIR := $(ORFS_DIR)/results/asap7/$(DESIGN_NAME)/base
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* \
                  *DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
-FLOW_SCRIPTS := flow/config.mk flow/$(DESIGN_NAME).sdc constraints/func.sdc flow/pins.tcl flow/floorplan.tcl \
+FLOW_SCRIPTS := flow/config.mk flow/$(DESIGN_NAME).sdc $(FLOW_FUNC_SDC) flow/pins.tcl flow/floorplan.tcl \
                 flow/scan_swap.tcl flow/check_constraints.tcl flow/macro_place.tcl flow/pdn.tcl flow/check_supply.tcl
 FLOW = cd $(ORFS_DIR) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk PROJECT_DIR=$(PROJECT_DIR) WORK_HOME=$(ORFS_DIR) \
        OUTLINE_FILE=$(abspath $(OUTLINE_FILE)) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) NUM_CORES=$(NUM_CORES) \
-       SCAN_CHAIN_FILE=$(abspath $(FLOW_OUT))/scan_chains_cts.txt \
+       SCAN_CHAIN_FILE=$(abspath $(FLOW_OUT))/scan_chains_cts.txt FLOW_FUNC_SDC=$(PROJECT_DIR)/$(FLOW_FUNC_SDC) \
        DONT_USE_CELLS="$(FLOW_DONT_USE)" $(PNR_FLOW_ARGS) \
        -o $(RESULTS_DIR)/1_2_yosys.v -o $(RESULTS_DIR)/1_2_yosys.sdc
 WRITE_DEF = ODB_FILE=$(1) DEF_FILE=$(2) $(PNR_RUN) flow/write_def.tcl > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }

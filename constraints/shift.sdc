@@ -58,13 +58,15 @@ set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # Crossings between clk and pclk
 # The tester runs both clocks at the same rate but with no stated phase, and no chain crosses between them.
-# Bound each direction as in the functional mode, with no hold check between unrelated edges.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks pclk] -to [get_clocks clk]
+# Bound each direction to one core period of the 1.2 GHz grade, which also meets the 1.0 GHz bound,
+# with no hold check between unrelated edges.
+set_max_delay -ignore_clock_latency 833 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency 833 -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Asynchronous resets
 # rst_n and presetn stay asynchronous at the pins in this mode and feed only their reset synchronizers.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n presetn}]
+# Bound them like the crossings.
+set_max_delay -ignore_clock_latency 833 -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -1,7 +1,7 @@
 # LAMBARENE-ECP flow constraints
 
-# Start from the functional mode
-source $::env(CONSTRAINTS_DIR)/func.sdc
+# Start from the functional mode of the grade that the layout closes to
+source $::env(FLOW_FUNC_SDC)
 
 # Scan enable
 # Release scan_en and time it on the core clock, so that placement and repair build its buffer tree
