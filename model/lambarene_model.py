@@ -28,6 +28,7 @@ ADDR_SHIFT = 0x00C
 ADDR_FRAMES = 0x010
 ADDR_COMMIT = 0x014
 ADDR_STATUS = 0x018
+ADDR_HOLD = 0x024
 ADDR_GAIN = 0x200
 
 STATUS_CORE_READY = 1 << 0
@@ -173,9 +174,10 @@ class Settings:
     frames: int = 1
     learn: int = 0
     gains: list = field(default_factory=lambda: [0x80] * COLUMNS)
+    hold: int = 0
 
     def copy(self):
-        return Settings(self.tau, self.k, self.frames, self.learn, list(self.gains))
+        return Settings(self.tau, self.k, self.frames, self.learn, list(self.gains), self.hold)
 
 
 class Coverage:
@@ -606,6 +608,8 @@ class Copy:
         coverage = self.coverage
         if settings.learn:
             coverage.add("learn_frames")
+        if settings.hold:
+            coverage.add("held_frames")
         if dump:
             coverage.add("dump_frames")
         coverage.note("k", settings.k)
@@ -741,7 +745,9 @@ class Copy:
                             coverage.add("count_held_255")
                         self.counters[own_row][column] = min(count + 1, COUNT_MAX)
                 else:
-                    if quiet and not window_halo_error:
+                    if quiet and settings.hold:
+                        coverage.add("quiet_kept_hold")
+                    elif quiet and not window_halo_error:
                         code = codes[centre_row][column]
                         new_offset = update_offset(offset, code, k)
                         new_variance = update_variance(variance, centre_residual, k)
@@ -782,6 +788,9 @@ class Copy:
         partial_rows = (frame_row, 1) if frame_row == 0 else (OWN_ROWS, frame_row)
         quiet = settings.learn or not any(cell[3] for cell in cells if cell[0] in partial_rows)
         halo_error = not settings.learn and any(row in reserved_rows for row in partial_rows)
+        if settings.hold:
+            self.coverage.add("overlap_kept_hold")
+            return
         if not quiet:
             self.coverage.add("overlap_kept_candidate")
             return
@@ -869,12 +878,16 @@ class ApbCommand:
             | ((self.copies & 0x3) << 1) | (self.exp_err & 0x1)
 
 
-SHADOW_ADDRESSES = (ADDR_CONTROL, ADDR_TAU, ADDR_SHIFT, ADDR_FRAMES)
+SHADOW_ADDRESSES = (ADDR_CONTROL, ADDR_TAU, ADDR_SHIFT, ADDR_FRAMES, ADDR_HOLD)
+REVISIONS = ("A", "B")
 
 
-def register_kind(addr):
+# Revision A has no HOLD register and answers its address with pslverr
+def register_kind(addr, revision="B"):
     addr &= 0xFFC
     if addr in (ADDR_ID, ADDR_CONTROL, ADDR_TAU, ADDR_SHIFT, ADDR_FRAMES, ADDR_COMMIT, ADDR_STATUS):
+        return addr
+    if addr == ADDR_HOLD and revision == "B":
         return addr
     if ADDR_GAIN <= addr < ADDR_GAIN + 4 * COLUMNS:
         return ADDR_GAIN
@@ -886,7 +899,10 @@ def register_kind(addr):
 class System:
     # A commit that presetn meets is applied whole in the "taken" outcome, and cancelled in the "kept" one.
     # A list gives the outcome of each such commit in turn.
-    def __init__(self, stimuli, commands, names=None, racing_outcome="taken"):
+    def __init__(self, stimuli, commands, names=None, racing_outcome="taken", revision="B"):
+        if revision not in REVISIONS:
+            raise ModelError(f"unknown revision {revision}")
+        self.revision = revision
         self.racing_outcome = racing_outcome
         self.racing_count = 0
         self.top_racing_count = 0
@@ -1136,7 +1152,7 @@ class System:
 
     def read_value(self, index, addr, low, high):
         side = self.apb[index]
-        kind = register_kind(addr)
+        kind = register_kind(addr, self.revision)
         if kind is None:
             return 0, 0, 1
         if kind == ADDR_ID:
@@ -1149,6 +1165,8 @@ class System:
             return side.shadow.k, 0, 0
         if kind == ADDR_FRAMES:
             return side.shadow.frames, 0, 0
+        if kind == ADDR_HOLD:
+            return side.shadow.hold, 0, 0
         if kind == ADDR_GAIN:
             return side.shadow.gains[((addr & 0xFFC) - ADDR_GAIN) // 4], 0, 0
         value, unknown = self.status_value(index, low, high)
@@ -1217,7 +1235,7 @@ class System:
         if op == OP_POLL:
             return self.poll(command, start_low, start_high)
 
-        is_commit = op == OP_WRITE and register_kind(command.addr) == ADDR_COMMIT and (command.strb & 1) \
+        is_commit = op == OP_WRITE and register_kind(command.addr, self.revision) == ADDR_COMMIT and (command.strb & 1) \
             and (command.wdata & 1)
         waiting = any(side.commit is not None and side.commit.state == "pending" for side in self.apb)
         self.advance(math.floor(complete_low) if is_commit and not waiting else complete_high)
@@ -1229,8 +1247,8 @@ class System:
                 raise ModelError("the copies disagree on pslverr")
         value, unknown, error = first
         if op == OP_READ:
-            mask = STATUS_DEFINED if register_kind(command.addr) == ADDR_STATUS else 0xFFFFFFFF
-            if register_kind(command.addr) == ADDR_COMMIT:
+            mask = STATUS_DEFINED if register_kind(command.addr, self.revision) == ADDR_STATUS else 0xFFFFFFFF
+            if register_kind(command.addr, self.revision) == ADDR_COMMIT:
                 mask = 1
             if command.mask is not None:
                 mask &= command.mask
@@ -1258,7 +1276,7 @@ class System:
     def transfer(self, index, command, start_low, complete_low, complete_high):
         side = self.apb[index]
         copy = self.copies[index]
-        kind = register_kind(command.addr)
+        kind = register_kind(command.addr, self.revision)
         if command.op == OP_READ:
             value, unknown, error = self.read_value(index, command.addr, start_low, complete_high)
             return value, unknown, error
@@ -1289,6 +1307,8 @@ class System:
                 side.shadow.k = data & 0xF
             elif kind == ADDR_FRAMES:
                 side.shadow.frames = data & 0xFF
+            elif kind == ADDR_HOLD:
+                side.shadow.hold = data & 1
             else:
                 side.shadow.gains[((command.addr & 0xFFC) - ADDR_GAIN) // 4] = data & 0xFF
             return 0, 0, 0
@@ -1352,7 +1372,7 @@ class System:
     # The bench reads the first selected copy, so only its bits are known once the poll ends
     def settle_after_poll(self, command, after, first_possible, matched):
         copy = self.copies[self.selected(command)[0]]
-        kind = register_kind(command.addr)
+        kind = register_kind(command.addr, self.revision)
         if kind == ADDR_COMMIT:
             timelines = [(1, copy.pending)]
         elif kind == ADDR_STATUS:

@@ -14,7 +14,7 @@ from copy import deepcopy
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from lambarene_model import (  # noqa: E402
-    ADDR_COMMIT, ADDR_CONTROL, ADDR_FRAMES, ADDR_GAIN, ADDR_ID, ADDR_SHIFT, ADDR_STATUS, ADDR_TAU,
+    ADDR_COMMIT, ADDR_CONTROL, ADDR_FRAMES, ADDR_GAIN, ADDR_HOLD, ADDR_ID, ADDR_SHIFT, ADDR_STATUS, ADDR_TAU,
     BEATS, COLUMNS, FRAME_ROWS, OWN_ROWS, HALO_DELAY, ApbCommand, ModelError,
     OP_POLL, OP_READ, OP_RESET_ASSERT, OP_RESET_RELEASE, OP_WRITE, PCLK_RATIO,
     RESERVED_HALO, RESET_HALO_SETTLE, STATUS_CONFIGURED, STATUS_CORE_READY, STATUS_COMMIT_PENDING,
@@ -2134,6 +2134,110 @@ def build_event_burst():
     return builder
 
 
+HOLD_DOSE = 5
+
+
+def build_hold():
+    rng = random.Random(2626)
+    sensor = Sensor(rng, noise=0.0)
+    builder = CaseBuilder("hold")
+    builder.reset(16)
+
+    # Check the HOLD register and its neighbours before the first commit
+    builder.read(40, ADDR_HOLD, expect=0, err=0, note="HOLD reset value")
+    builder.write(builder.apb_cursor, ADDR_HOLD, 0xFFFFFFFF, note="HOLD all ones")
+    builder.read(builder.apb_cursor, ADDR_HOLD, expect=1, note="HOLD bits 31:1 read 0")
+    builder.write(builder.apb_cursor, ADDR_HOLD, 0, strb=0xE, note="HOLD without lane 0")
+    builder.read(builder.apb_cursor, ADDR_HOLD | 0x2, expect=1, note="HOLD kept, paddr[1:0] ignored")
+    builder.read(builder.apb_cursor, ADDR_CONTROL, expect=0, note="CONTROL apart from HOLD")
+    builder.write(builder.apb_cursor, ADDR_HOLD, 0xFFFFFFFE, note="HOLD cleared")
+    builder.write(builder.apb_cursor, ADDR_CONTROL, 0xFFFFFFFF, note="CONTROL all ones")
+    builder.read(builder.apb_cursor, ADDR_HOLD, expect=0, note="CONTROL leaves HOLD clear")
+    builder.read(builder.apb_cursor, ADDR_CONTROL, expect=1)
+    builder.poll(builder.apb_cursor, ADDR_STATUS, STATUS_CORE_READY, STATUS_CORE_READY, note="CORE_READY")
+    builder.configure(builder.apb_cursor, tau=0x10, k=3, frames=2)
+    commit = builder.commit(builder.apb_cursor)
+    builder.idle_until(commit.at + 40)
+    preset = builder.frame(sensor.preset_codes(), random_halo(rng), random_halo(rng))
+
+    # Sub-threshold electrons over whole rows would move the offsets of every pixel there by about
+    # 1/8 of the dose at k = 3, so each residual that a later frame reads shows whether they moved
+    def dosed(rows, dose, hits):
+        codes = sensor.dark_codes()
+        for row in rows:
+            codes[row] = [code + dose for code in codes[row]]
+        sensor.scatter_hits(codes, hits, low=40)
+        return codes
+
+    # Learn a dose in the tail of a dark frame, and commit HOLD near its last beat
+    builder.configure(preset.edge + 60, learn=0, tau=0x10, k=3, frames=2, gains=gains_near_one(rng))
+    builder.commit(builder.commit_time_before(preset.start + 4161, lead=200))
+    dark = builder.frame(dosed(range(OWN_ROWS - 10, FRAME_ROWS), HOLD_DOSE + 1, 120),
+                         random_halo(rng), random_halo(rng))
+    builder.write(dark.edge + 100, ADDR_HOLD, 1, note="HOLD set")
+    builder.commit(builder.commit_time_before(dark.start + 4161, lead=COMMIT_LEAD),
+                   note="HOLD commit near the last beat")
+
+    # Hold a dose in a dump pass back to back with the dark frame, and meet the next commit with a HOLD write
+    held = builder.frame(dosed(range(FRAME_ROWS), HOLD_DOSE, 200), random_halo(rng), random_halo(rng))
+    builder.read(held.edge + 100, ADDR_HOLD, expect=1, note="HOLD reads back")
+    builder.write(builder.apb_cursor, ADDR_CONTROL, 1, note="learn with HOLD")
+    builder.commit(builder.apb_cursor, note="commit of learn with HOLD")
+    builder.write(builder.apb_cursor, ADDR_HOLD, 0, err=1, note="HOLD write while pending")
+    builder.read(builder.apb_cursor, ADDR_HOLD, expect=1, note="HOLD unchanged")
+    builder.read(builder.apb_cursor, ADDR_COMMIT, expect=1, note="COMMIT pending")
+
+    # Learn with HOLD in a short frame, cut by the next frame start
+    builder.poll(builder.apb_cursor, ADDR_STATUS, STATUS_CONFIGURED | STATUS_COMMIT_PENDING, STATUS_CONFIGURED,
+                 allow=0, note="COMMIT_PENDING falls")
+    builder.follow()
+    builder.frame(dosed(range(14), 2 * HOLD_DOSE, 0), random_halo(rng), random_halo(rng),
+                  fault={"kind": "truncate", "row": 12, "beat": 0})
+    for addr, value, note in ((ADDR_CONTROL, 0, "learn off"), (ADDR_HOLD, 0, "HOLD cleared")):
+        builder.write(builder.apb_cursor, addr, value, note=note)
+        builder.follow()
+    builder.commit(builder.apb_cursor, note="commit of HOLD cleared")
+
+    # Clear HOLD in a frame that learns its head rows, and read them in a short last frame
+    builder.frame(dosed(range(12), HOLD_DOSE + 1, 150), random_halo(rng), random_halo(rng))
+    last = builder.frame(dosed((), 0, 20), random_halo(rng), random_halo(rng),
+                         fault={"kind": "gap", "row": 12, "beat": 5})
+    builder.write(last.end + 120, ADDR_STATUS, STATUS_FRAME_ERROR, note="clear FRAME_ERROR of the cut frames")
+    builder.read(builder.apb_cursor, ADDR_STATUS, expect=STATUS_CORE_READY | STATUS_CONFIGURED, note="final STATUS")
+
+    # Check the plan against the model: the frames take HOLD as built, and a run whose HOLD writes
+    # store 0 sends other event words and halo values
+    def check(system):
+        copy = system.copies[0]
+        holds = [(result.settings.hold, result.settings.learn) for _, result in copy.frames]
+        if holds != [(0, 1), (0, 0), (1, 0), (1, 1), (0, 0), (0, 0)]:
+            raise ModelError(f"{builder.name}: the frames take HOLD and LEARN as {holds}")
+        commands = copying.deepcopy(builder.commands)
+        for command in commands:
+            if command.addr & 0xFFC == ADDR_HOLD:
+                command.wdata = 0
+                command.expect_data = None
+                command.expect_err = None
+        free_run = System(builder.stimuli, commands).run()
+        cycles = len(builder.stimuli[0])
+        words, counts, checks = output_streams(system, cycles)
+        other_words, other_counts, other_checks = output_streams(free_run, cycles)
+        if counts != other_counts:
+            raise ModelError(f"{builder.name}: HOLD changes the count beats")
+        first = sum(len(result.events) + 1 for _, result in copy.frames[:3])
+        if words[:first] != other_words[:first]:
+            raise ModelError(f"{builder.name}: HOLD changes the words of the frames up to the held one")
+        differing = sum(1 for one, two in zip(words[first:], other_words[first:]) if one != two)
+        halo_differing = sum(1 for one, two in zip(checks, other_checks) if one != two)
+        if not differing or not halo_differing or len(words) != len(other_words):
+            raise ModelError(f"{builder.name}: without HOLD the run gives {differing} other event words "
+                             f"and {halo_differing} other halo values")
+        print(f"  without HOLD: {differing} of {len(words) - first} event words after the held frame and "
+              f"{halo_differing} of {len(checks)} halo values differ, count beats agree", flush=True)
+    builder.checks.append(check)
+    return builder
+
+
 RUNS = [
     ("workload", build_workload),
     ("backpressure", build_backpressure),
@@ -2149,6 +2253,7 @@ RUNS = [
     ("overlap_rows", build_overlap_rows),
     ("pair", build_pair),
     ("event_burst", build_event_burst),
+    ("hold", build_hold),
 ]
 
 # Runs of the sign-off's extra bench, which the index and the top bench's cycle budget leave out

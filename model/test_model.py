@@ -7,10 +7,10 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from lambarene_model import (  # noqa: E402
-    BEATS, COLUMNS, FRAME_BEATS, FRAME_ROWS, RESERVED_HALO, STATUS_HALO_ERROR, Attempt, BitTimeline, Copy,
-    FifoWord, Settings, Stimulus, correct, count_word, event_word, halo_decode, halo_encode, halo_is_reserved,
-    is_candidate, parse_stream, pclk_edge_at_or_after, pclk_edge_at_or_before, simulate_fifo, trailer_word,
-    update_offset, update_variance,
+    ADDR_CONTROL, ADDR_HOLD, BEATS, COLUMNS, FRAME_BEATS, FRAME_ROWS, RESERVED_HALO, STATUS_HALO_ERROR, Attempt,
+    BitTimeline, Copy, FifoWord, Settings, Stimulus, correct, count_word, event_word, halo_decode, halo_encode,
+    halo_is_reserved, is_candidate, parse_stream, pclk_edge_at_or_after, pclk_edge_at_or_before, register_kind,
+    simulate_fifo, trailer_word, update_offset, update_variance,
 )
 
 
@@ -402,6 +402,46 @@ def test_overlap_halo_error_from_its_own_rows():
     assert result.halo_error
     assert copy.offsets[127][0] == 4800 and copy.overlap_offsets[129][0] == 4801
     assert copy.offsets[127][127] == 4800 and copy.overlap_offsets[129][127] == 4800
+
+
+# Statistics hold
+
+def dose_codes():
+    codes = flat_codes(305)
+    codes[11][40] = 400
+    codes[1][70] = 420
+    codes[128][90] = 410
+    return codes
+
+
+def test_hold_keeps_every_statistic():
+    free = settled_copy()
+    held = settled_copy()
+    free_result = run_frame(free, dose_codes(), settings=Settings(frames=1))
+    held_result = run_frame(held, dose_codes(), settings=Settings(frames=1, hold=1))
+    assert free.offsets[60][60] == 4800 + 5 and free.overlap_offsets[0][5] == 4800 + 5
+    assert held.offsets == settled_copy().offsets and held.variances == settled_copy().variances
+    assert held.overlap_offsets == settled_copy().overlap_offsets
+    assert held.overlap_variances == settled_copy().overlap_variances
+    assert held_result.events == free_result.events and len(held_result.events) == 3
+    assert held_result.counts == free_result.counts and held.counters == free.counters
+    assert held.words == free.words
+
+
+def test_hold_wins_over_learn():
+    copy = settled_copy()
+    result = run_frame(copy, dose_codes(), settings=Settings(learn=1, hold=1))
+    assert result.events == []
+    assert copy.offsets == settled_copy().offsets and copy.overlap_offsets == settled_copy().overlap_offsets
+    assert copy.words[-1][0] >> 60 & 1 == 1
+
+
+def test_hold_register_only_in_revision_b():
+    assert register_kind(ADDR_HOLD) == ADDR_HOLD
+    assert register_kind(ADDR_HOLD | 0x3, "B") == ADDR_HOLD
+    assert register_kind(ADDR_HOLD, "A") is None
+    assert register_kind(ADDR_CONTROL, "A") == ADDR_CONTROL
+    assert Settings(hold=1).copy().hold == 1
 
 
 # Words and halo values
