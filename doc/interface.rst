@@ -335,7 +335,7 @@ of write-only bits and of reserved bits return 0.
      - [0] CORE_READY, [1] CONFIGURED, [2] COMMIT_PENDING (live);
        [8] FRAME_ERROR, [9] HALO_ERROR, [10] EVENT_DROPPED, [11] TRAILER_LOST (sticky, write 1 to clear)
    * - 0x024
-     - HOLD (revision B)
+     - HOLD (revisions B and C)
      - RW, shadow
      - 0
      - [0] HOLD: keep every offset and variance
@@ -359,10 +359,31 @@ A transfer ends with `pslverr` and has no effect in these cases:
 Revisions
 ~~~~~~~~~
 
-Revision B adds the HOLD register at 0x024, and everything else on this page
-holds for both revisions. Revision A answers every access to 0x024 with
-`pslverr`, so you can tell the revisions apart by a read of HOLD. CONTROL keeps
-LEARN alone in both revisions.
+Three revisions of the block have been released. Everything on this page
+holds for all of them, except the HOLD register at 0x024.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 33 55
+
+   * - Revision
+     - Releases
+     - HOLD at 0x024
+   * - A
+     - 1.0 to 1.2, and the base of 1.3
+     - None. Every access ends with `pslverr`.
+   * - B
+     - 1.3, a metal-only ECO on the base
+     - Present, made of spare cells.
+   * - C
+     - 1.4
+     - Present, an ordinary register of the APB register file.
+
+Revisions B and C have the same function, so software sees no difference
+between them. ID reads 0x4C450001 in every revision. To tell revision A from
+B and C, read 0x024: revision A ends the read with `pslverr`, and B and C
+return HOLD without it. CONTROL keeps LEARN alone in every revision. The
+specification, section Revisions, says how each revision was built.
 
 HOLD is a shadow register like LEARN. It takes effect at the frame start that
 applies its commit and stays with that frame to its trailer, even when frames

@@ -201,13 +201,13 @@ the end of one frame overlaps the start of the next in the pipeline. Inside the
 core a frame-start token travels with the first beat, and each stage takes the
 new values when the token reaches it.
 
-Statistics hold (revision B)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Statistics hold
+~~~~~~~~~~~~~~~
 
 At high dose, electrons that stay under the threshold fall into windows
 without a candidate, and the quiet-window update would bias the offsets and
-variances with them. Revision B therefore adds the HOLD setting, so that you
-can learn on dark frames and then keep the statistics while you image.
+variances with them. The HOLD setting lets you learn on dark frames and then
+keep the statistics while you image.
 
 HOLD is a shadow setting like learn. It is committed with the rest of the set
 and travels with the frame from the frame start that applies the commit. A
@@ -216,10 +216,7 @@ them, those of both overlap sets included, whatever learn holds. Its events,
 cluster sums, counts, halo values, count stream, trailer and status are
 exactly those of the same frame without HOLD, so only the residuals of later
 frames show it. No trailer bit carries HOLD.
-
-Revision A has no HOLD. The function described elsewhere on this page is that
-of both revisions, and the figures of synthesis, layout and scan are those of
-revision A.
+Revision A has no HOLD (see Revisions).
 
 Trailer
 ~~~~~~~
@@ -442,15 +439,15 @@ write-back need (the word's 208 bits and columns 0 and 1 of the three rows) is
 held in registers as it passes, and is not read again from the line buffer,
 whose slot the next frame may already be using.
 
-In revision B the resolver clears the quiet bit of every decision, own and
-overlap, while its register `frame_hold` is set. The quiet bit only selects
-the new offset and variance in the update lanes, and the count, event and
-halo paths do not read it, so a cleared bit keeps both statistics and changes
-nothing else. `frame_hold` takes the working HOLD in every cycle in which a
+In revisions B and C the resolver clears the quiet bit of every decision,
+own and overlap, while its register `frame_hold` is set. The quiet bit only
+selects the new offset and variance in the update lanes, and the count, event
+and halo paths do not read it, so a cleared bit keeps both statistics and
+changes nothing else. `frame_hold` takes the working HOLD in every cycle in which a
 beat of frame row 0 or 1 is at the decide stage (stage 11), and holds
-otherwise. Three flip-flops carry HOLD in all: the shadow register on `pclk`,
-the working register, which loads with the rest of the set, and
-`frame_hold`.
+otherwise. Three flip-flops carry HOLD in all: the shadow register on `pclk`
+(`shadow_hold` in `apb_regfile`), the working register (`work_hold` in
+`core_config`), which loads with the rest of the set, and `frame_hold`.
 
 The rule is exact because only beats of frame rows 2 to 129 make decisions and
 beats pass the stages in order. A frame's row 0 beats reach stage 11 after the
@@ -1027,3 +1024,37 @@ The static drop limit of 2.5% per rail is shared because the drops add: the
 block takes 1.25% from the via stacks down, and the chip's grid above them
 the other 1.25%. For the drop analysis each bank dissipates 3 mW and each
 line buffer 1 mW, about 50 mW for the block at the typical corner.
+
+Revisions
+---------
+
+The block has had three revisions. Revisions B and C have the same function,
+and software tells them from revision A by `pslverr` at 0x024, as the
+interface guide states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Revision
+     - Releases
+     - HOLD (see Statistics hold)
+   * - A
+     - 1.0 to 1.2, and the base of 1.3
+     - None. An access to 0x024 ends with `pslverr`.
+   * - B
+     - 1.3, as a metal-only ECO on the base
+     - Made of spare cells of the 1.3 base, with new metal and vias only.
+   * - C
+     - 1.4
+     - An ordinary register of the APB register file, synthesized and placed
+       with the rest of the block. It is not a spare cell.
+
+Release 1.3 (commit fdadd31) holds the ECO flow of revision B: its patches,
+its sign-off configuration and its scripts. The main line no longer carries
+that flow, because the RTL now holds the change. The spare cells of release
+1.4 are there for the next metal-only change.
+
+The function on this page is that of every revision, HOLD aside. The figures
+of synthesis, layout and scan are those of revision A, from the base of
+release 1.3.

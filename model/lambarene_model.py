@@ -879,15 +879,16 @@ class ApbCommand:
 
 
 SHADOW_ADDRESSES = (ADDR_CONTROL, ADDR_TAU, ADDR_SHIFT, ADDR_FRAMES, ADDR_HOLD)
-REVISIONS = ("A", "B")
+REVISIONS = ("A", "B", "C")
+HOLD_REVISIONS = ("B", "C")
 
 
 # Revision A has no HOLD register and answers its address with pslverr
-def register_kind(addr, revision="B"):
+def register_kind(addr, revision="C"):
     addr &= 0xFFC
     if addr in (ADDR_ID, ADDR_CONTROL, ADDR_TAU, ADDR_SHIFT, ADDR_FRAMES, ADDR_COMMIT, ADDR_STATUS):
         return addr
-    if addr == ADDR_HOLD and revision == "B":
+    if addr == ADDR_HOLD and revision in HOLD_REVISIONS:
         return addr
     if ADDR_GAIN <= addr < ADDR_GAIN + 4 * COLUMNS:
         return ADDR_GAIN
@@ -899,7 +900,7 @@ def register_kind(addr, revision="B"):
 class System:
     # A commit that presetn meets is applied whole in the "taken" outcome, and cancelled in the "kept" one.
     # A list gives the outcome of each such commit in turn.
-    def __init__(self, stimuli, commands, names=None, racing_outcome="taken", revision="B"):
+    def __init__(self, stimuli, commands, names=None, racing_outcome="taken", revision="C"):
         if revision not in REVISIONS:
             raise ModelError(f"unknown revision {revision}")
         self.revision = revision

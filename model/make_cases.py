@@ -2257,7 +2257,7 @@ RUNS = [
 ]
 
 # Runs of the sign-off's extra bench, which the index and the top bench's cycle budget leave out
-EXTRA_RUNS = ("event_burst",)
+EXTRA_RUNS = ("event_burst", "hold")
 
 
 def make_run(name, build):
@@ -2307,6 +2307,11 @@ hand and described in ``checks/README.rst``.
 
 ``reset_commit`` and ``overlap_rows`` hold parts with two allowed outcomes,
 and the bench takes either in each part.
+
+The table lists the twelve runs of the top-level bench and the ``pair`` run.
+The sign-off's bench takes twelve runs at most, so ``event_burst`` and
+``hold`` are extra bench runs of its configuration and are left out of the
+table.
 
 """
 

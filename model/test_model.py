@@ -7,10 +7,11 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from lambarene_model import (  # noqa: E402
-    ADDR_CONTROL, ADDR_HOLD, BEATS, COLUMNS, FRAME_BEATS, FRAME_ROWS, RESERVED_HALO, STATUS_HALO_ERROR, Attempt,
-    BitTimeline, Copy, FifoWord, Settings, Stimulus, correct, count_word, event_word, halo_decode, halo_encode,
-    halo_is_reserved, is_candidate, parse_stream, pclk_edge_at_or_after, pclk_edge_at_or_before, register_kind,
-    simulate_fifo, trailer_word, update_offset, update_variance,
+    ADDR_CONTROL, ADDR_HOLD, BEATS, COLUMNS, FRAME_BEATS, FRAME_ROWS, OP_READ, OP_WRITE, RESERVED_HALO,
+    STATUS_HALO_ERROR, ApbCommand, Attempt, BitTimeline, Copy, FifoWord, ModelError, Settings, Stimulus, System,
+    correct, count_word, event_word, halo_decode, halo_encode, halo_is_reserved, is_candidate, parse_stream,
+    pclk_edge_at_or_after, pclk_edge_at_or_before, register_kind, simulate_fifo, trailer_word, update_offset,
+    update_variance,
 )
 
 
@@ -436,12 +437,37 @@ def test_hold_wins_over_learn():
     assert copy.words[-1][0] >> 60 & 1 == 1
 
 
-def test_hold_register_only_in_revision_b():
+def test_hold_register_from_revision_b():
     assert register_kind(ADDR_HOLD) == ADDR_HOLD
     assert register_kind(ADDR_HOLD | 0x3, "B") == ADDR_HOLD
+    assert register_kind(ADDR_HOLD | 0x3, "C") == ADDR_HOLD
     assert register_kind(ADDR_HOLD, "A") is None
     assert register_kind(ADDR_CONTROL, "A") == ADDR_CONTROL
     assert Settings(hold=1).copy().hold == 1
+
+
+def hold_write_and_read(revision=None):
+    stimulus = Stimulus()
+    for _ in range(4):
+        stimulus.append(rst_n=0)
+    for _ in range(300):
+        stimulus.append()
+    commands = [ApbCommand(40, OP_WRITE, ADDR_HOLD, wdata=0xFFFFFFFF), ApbCommand(80, OP_READ, ADDR_HOLD)]
+    system = System([stimulus], commands) if revision is None else System([stimulus], commands, revision=revision)
+    system.run()
+    return system.revision, [(command.exp_err, command.exp_data) for command in commands]
+
+
+def test_revisions_at_the_hold_address():
+    assert hold_write_and_read() == ("C", [(0, 0), (0, 1)])
+    assert hold_write_and_read("B") == ("B", [(0, 0), (0, 1)])
+    assert hold_write_and_read("A") == ("A", [(1, 0), (1, 0)])
+    try:
+        hold_write_and_read("D")
+    except ModelError:
+        pass
+    else:
+        raise AssertionError("revision D was taken")
 
 
 # Words and halo values
