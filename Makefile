@@ -56,7 +56,7 @@ CHECK_SDCS := constraints/func.sdc constraints/func_g12.sdc constraints/shift.sd
 $(FLOW_OUT)/constraints.ok: $(SYNTH_NETLIST) $(CHECK_SDCS) flow/check_sdc.tcl flow/check_constraints.tcl tools/check_run.tcl | $(FLOW_OUT)
 	for sdc in $(CHECK_SDCS); do \
 	  TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef CELL_LEFS="$(OUTLINE_LEFS)" CHECK_LIBS="$(CHECK_LIBS)" \
-	  SYNTH_NETLIST=$(SYNTH_NETLIST) DESIGN_NAME=$(DESIGN_NAME) CHECK_SDC=$$sdc CONSTRAINTS_DIR=$(PROJECT_DIR)/constraints CONSTRAINT_CHECK_TCL=flow/check_constraints.tcl \
+	  SYNTH_NETLIST=$(SYNTH_NETLIST) DESIGN_NAME=$(DESIGN_NAME) CHECK_SDC=$$sdc CONSTRAINTS_DIR=$(PROJECT_DIR)/constraints FLOW_FUNC_SDC=$(PROJECT_DIR)/$(FLOW_FUNC_SDC) CONSTRAINT_CHECK_TCL=flow/check_constraints.tcl \
 	  $(call PNR_CHECK,flow/check_sdc.tcl) > $(FLOW_OUT)/constraints.log 2>&1 || { tail -5 $(FLOW_OUT)/constraints.log; exit 1; }; \
 	  grep "^constraints:" $(FLOW_OUT)/constraints.log; \
 	done
