@@ -21,13 +21,14 @@ SYNTH_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.li
              $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*) \
              $(foreach macro,$(MACRO_VIEWS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 SYNTH_LEAK_PRICE ?= 0.04
+SYNTH_FUNC_SDC ?= $(FLOW_FUNC_SDC)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(DESIGN_JSON) $(FLOW_FUNC_SDC) tools/synth.tcl | $(SYNTH_DIR)
+$(SYNTH_NETLIST): $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_FUNC_SDC) tools/synth.tcl | $(SYNTH_DIR)
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files in $(DESIGN_JSON)"; exit 1; }
 	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.txt
 	DESIGN_NAME=$(DESIGN_NAME) SYNTH_DIR=$(abspath $(SYNTH_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	NUM_CORES=$(NUM_CORES) MACRO_NAMES="$(MACRO_VIEWS)" SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
-	SYNTH_FILE_LIST=$(SYNTH_DIR)/files.txt SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_SDC=$(FLOW_FUNC_SDC) \
+	SYNTH_FILE_LIST=$(SYNTH_DIR)/files.txt SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_SDC=$(SYNTH_FUNC_SDC) \
 	$(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-040|Error|ERROR" $(SYNTH_DIR)/synth.log || true
 
