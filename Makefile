@@ -21,6 +21,11 @@ FLOW_OUT := $(BUILD_DIR)/flow
 # signed off at the specification's 1.0 GHz with constraints/func.sdc
 FLOW_FUNC_SDC ?= constraints/func_g12.sdc
 
+# Synthesis maps to the 1.0 GHz constraints. Mapped to 833 ps, the scan netlist grew by 76 to 91 um2 and
+# the starting utilization rose above 56.8% (run 028); the layout's repair closes the grade after the
+# floorplan instead, with SLVT cells, which take the LVT footprints.
+SYNTH_FUNC_SDC ?= constraints/func.sdc
+
 .PHONY: all synth outline check-constraints floorplan spares spare-mix stitch place cts global-route route eco final power-sources equivalence equivalence-placed equivalence-final early \
         check-floorplan check-floorplan-bad check-floorplan-spares-bad scan-steps scan-steps-bad check-floorplan-final picture picture-congestion picture-final handoff signoff clean
 all: place
