@@ -19,12 +19,3 @@ proc timing_pin {iterm} {
 proc timing_instance {inst} {
   return [sta::db_to_sta_inst $inst]
 }
-
-# Count the opens and rule violations of a routed layout, the violations listed in report
-proc count_wiring_faults {} {
-  return [check_wiring]
-}
-
-proc check_route_rules {report} {
-  detailed_route -check_only -output_drc $report -verbose 0
-}

@@ -199,6 +199,3 @@ prove-lanes-bad: $(LANE_1_0)
 
 .PHONY: prove-clearing-writes prove-clearing-events prove-mutant-8 prove-mutant-99 prove-mutant-102 prove-mutants \
         prove-mutants-bad prove-lanes prove-lane-settings prove-lanes-bad
-
-# ECOs on the frozen layout
-include tools/eco.mk
