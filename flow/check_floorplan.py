@@ -313,7 +313,7 @@ def tied(net):
     return len(drivers) == 1 and drivers[0].startswith("TIE")
 
 
-def check_spares(block, dbu, config, chains, eco):
+def check_spares(block, dbu, config, chains):
     # Expected contents of a clk group and of the pclk group
     cells = config.get("SPARE_GROUP_CELLS", "").split()
     expected = {}
@@ -382,9 +382,8 @@ def check_spares(block, dbu, config, chains, eco):
     report("spare reach", farthest <= reach + 2.0,
            f"farthest register {farthest:.1f} um from a group ({far_name}), reach {reach:.0f} um and 2 um of legalization")
 
-    # Inputs tied; on a revision's layout, spares in use are counted instead
+    # Inputs tied
     loose = []
-    used = {}
     for members in groups.values():
         for inst in members:
             master = inst.getMaster().getName()
@@ -395,16 +394,9 @@ def check_spares(block, dbu, config, chains, eco):
                     if iterm.isInputSignal() and iterm.getMTerm().getSigType() not in ("POWER", "GROUND")]
             if all(tied(inst.findITerm(pin).getNet()) for pin in pins):
                 continue
-            if eco:
-                used[master] = used.get(master, 0) + 1
-            else:
-                loose.append(f"{inst.getName()}")
-    if eco:
-        print(f"check_floorplan: spares in use: {sum(used.values())}" +
-              "".join(f", {count} {name}" for name, count in sorted(used.items())))
-    else:
-        report("spare ties", not loose, f"{len(loose)} spares with an input that no tie cell holds" +
-               (f", such as {loose[0]}" if loose else ""))
+            loose.append(f"{inst.getName()}")
+    report("spare ties", not loose, f"{len(loose)} spares with an input that no tie cell holds" +
+           (f", such as {loose[0]}" if loose else ""))
 
     # Flops on their chains: clk spares on chains 0 to 6, pclk spares on chain 7
     if chains is None:
@@ -488,7 +480,6 @@ def main():
     parser.add_argument("--routed", action="store_true", help="the layout is routed, so the notch needs no blockages")
     parser.add_argument("--pending", help="list of open items, one key at the start of each line")
     parser.add_argument("--chains", help="scan chain listing: chain, order and instance on each line")
-    parser.add_argument("--eco", action="store_true", help="a revision's layout, whose spares in use are counted")
     args = parser.parse_args()
 
     # Inputs
@@ -550,7 +541,7 @@ def main():
     check_pins(placed, dbu, width, height, notch_width, notch_height)
     check_macros(placed, dbu, width, height, notch_width, notch_height, args.macros)
     check_scan(placed)
-    check_spares(placed, dbu, config, args.chains, args.eco)
+    check_spares(placed, dbu, config, args.chains)
     check_thresholds(placed)
     check_layers(placed, dbu)
 

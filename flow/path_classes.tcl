@@ -5,14 +5,19 @@ foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(LAYOUT_FILE)
-read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
 
 # Take real clocks once the tree is built
+# The port budgets count from the mean clock arrival, which the constraints measure only when
+# they are read with the tree marked as built.
+if {$::env(PATH_STAGE) ne "place"} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC_FILE)
 if {$::env(PATH_STAGE) ne "place"} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
 
 # Unit of a pin: its instance path up to the first module, with array indexes taken out
 proc unit_of {name} {

@@ -30,6 +30,12 @@ top = "lambarene_ecp_tb"
 files = ["tb/lambarene_ecp_tb.sv"]
 plusargs = ["+test=event_burst"]
 
+# The statistics hold of revision C (HOLD at 0x024)
+[[extra_bench]]
+top = "lambarene_ecp_tb"
+files = ["tb/lambarene_ecp_tb.sv"]
+plusargs = ["+test=hold"]
+
 # Scan flops are swapped in after the floorplan and stitched after global placement
 [[inserted]]
 hold = { scan_en = 0 }
@@ -58,5 +64,5 @@ reason = "single-bit levels and toggles, each into a two-flop synchronizer"
 # The shadow set into the working registers
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regfile.shadow_tau", "u_apb_regfile.shadow_learn", "u_apb_regfile.shadow_k", "u_apb_regfile.g_gain[*].gain", "u_apb_regfile.shadow_frames"]
-reason = "the shadow registers are held while the commit request is high, and presetn resets them two pclk cycles after it clears the request, after the last load that the synchronized request allows; the core loads them only under the synchronized request"
+from = ["u_apb_regfile.shadow_tau", "u_apb_regfile.shadow_learn", "u_apb_regfile.shadow_k", "u_apb_regfile.g_gain[*].gain", "u_apb_regfile.shadow_frames", "u_apb_regfile.shadow_hold"]
+reason = "the shadow registers, HOLD among them, are held while the commit request is high, and presetn resets them two pclk cycles after it clears the request, after the last load that the synchronized request allows; the core loads them only under the synchronized request"

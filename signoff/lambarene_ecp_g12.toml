@@ -1,47 +1,26 @@
-include = ["signoff/lambarene_ecp_eco1.limits.toml", "signoff/lambarene_ecp.power.toml"]
-# Revision B: the patched copy of the sources that make writes under build/eco1/src
-design = "build/eco1/src/design.json"
+include = ["signoff/lambarene_ecp_g12.limits.toml", "signoff/lambarene_ecp.power.toml"]
+# The 1.2 GHz grade: the same design, layout and files as signoff/lambarene_ecp.toml, signed off
+# with the grade's functional constraints
+design = "design.json"
 
 [files]
-synth = "build/eco1/synth/lambarene_ecp.v"
-def = "build/eco1/flow/final.def"
-gds = "build/eco1/flow/final.gds"
-
-# The ECO starts from the base's final layout and changes metal and vias only
-[frozen]
-start = "build/flow/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "revision B is a metal-only change on the spare cells of the base"
-
-# Wires that the ECO may spend, and no cell of the base added, removed, resized or moved
-[[goal]]
-figure = "nets_rerouted"
-max = 150
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
+synth = "build/synth/lambarene_ecp.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 # Functional mode and scan shift
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func_g12.sdc"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# The workload runs clk at the grade's period; pclk stays at five core periods in the bench, and the
+# grade's constraints declare it at 4.165 ns
+[power]
+workload = "test=workload +period_ns=0.833"
 
 # Behavioural models of the SRAMs; the kit ships none for the 64x256
 [[macro]]
@@ -55,14 +34,14 @@ model = ["tb/models/fakeram7_64x256.sv"]
 # Event FIFO bursts, beside the twelve runs of the top bench
 [[extra_bench]]
 top = "lambarene_ecp_tb"
-files = ["build/eco1/src/tb/lambarene_ecp_tb.sv"]
-plusargs = ["+test=event_burst +cases=build/eco1/src/tests/cases"]
+files = ["tb/lambarene_ecp_tb.sv"]
+plusargs = ["+test=event_burst"]
 
-# The statistics hold of revision B; the bench takes twelve runs at most, and they are the frozen ones
+# The statistics hold of revision C (HOLD at 0x024)
 [[extra_bench]]
 top = "lambarene_ecp_tb"
-files = ["build/eco1/src/tb/lambarene_ecp_tb.sv"]
-plusargs = ["+test=hold +cases=build/eco1/src/tests/cases"]
+files = ["tb/lambarene_ecp_tb.sv"]
+plusargs = ["+test=hold"]
 
 # Scan flops are swapped in after the floorplan and stitched after global placement
 [[inserted]]
@@ -92,5 +71,5 @@ reason = "single-bit levels and toggles, each into a two-flop synchronizer"
 # The shadow set into the working registers
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regfile.shadow_tau", "u_apb_regfile.shadow_learn", "spare_pclk_flop_2", "u_apb_regfile.shadow_k", "u_apb_regfile.g_gain[*].gain", "u_apb_regfile.shadow_frames"]
-reason = "the shadow registers, HOLD on spare_pclk_flop_2 among them, are held while the commit request is high, and presetn resets them two pclk cycles after it clears the request, after the last load that the synchronized request allows; the core loads them only under the synchronized request"
+from = ["u_apb_regfile.shadow_tau", "u_apb_regfile.shadow_learn", "u_apb_regfile.shadow_k", "u_apb_regfile.g_gain[*].gain", "u_apb_regfile.shadow_frames", "u_apb_regfile.shadow_hold"]
+reason = "the shadow registers, HOLD among them, are held while the commit request is high, and presetn resets them two pclk cycles after it clears the request, after the last load that the synchronized request allows; the core loads them only under the synchronized request"
