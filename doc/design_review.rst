@@ -370,3 +370,120 @@ the sources together with the twelve runs, `event_burst` and `pair`.
        seed and folder. Window coverage stays an estimate, because the
        reports name no window.
      - The DRC draws of run 026.
+
+Release 1.4 adds a 1.2 GHz grade to the same layout and takes the statistics
+hold into the RTL as revision C. Its plan was reviewed against the change
+request in the same way, which gave G1 to G7. Three findings of a plan for
+power recovery that was set aside, P1, P3 and P4, hold for this release too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - high
+     - The shift mode bounds crossings and resets at 1,000 ps, one period of
+       the 1.0 GHz clock. The grade bounds them at one core period in every
+       mode, so the shift mode fails the grade's sign-off although the
+       tester's clocks run at 100 MHz.
+     - One shift mode for both grades, with every `set_max_delay` at 833 ps.
+       That bound also meets the 1.0 GHz limit.
+     - The `crossings` and `slack` checks of both sign-off configurations on
+       one layout (run 029).
+   * - G2
+     - medium
+     - Chain 7 runs on `pclk`. A budget taken as half of the `pclk` period
+       (2.08 ns), or the 500 ps of the 1.0 GHz set, breaks the grade's
+       416.5 ps limit on the scan ports in the functional mode.
+     - `scan_in[7]` and `scan_out[7]` take 416.5 ps on `pclk`, as chains 0
+       to 6 do on `clk`.
+     - The hand-off check's port budgets at the grade and the `slack` check
+       of the grade (run 029).
+   * - G3
+     - medium
+     - The locked bench runs `pclk` at five core periods, 4.165 ns at the
+       grade. Declared at 5.0 ns as in the 1.0 GHz set, `pclk` would run
+       faster than the constraints say, and the power check runs no clock
+       faster than that.
+     - The grade's functional constraints declare `pclk` at 4.165 ns
+       (240 MHz), inside the 5.0 ns limit. The specification says that the
+       grade is signed off with `pclk` at 240 MHz.
+     - The power check's log at the grade, whose workload runs at 0.833 ns
+       (run 029).
+   * - G4
+     - high
+     - A stage added for the grade in the resolver, the packer or the halo
+       path moves event, count or halo cycles that the locked bench checks
+       exactly. The halo outputs are updated at E+8 and the inputs captured
+       at E+9.
+     - No stage is added. Synthesis, placement and repair close the grade
+       within the existing stages (run 028).
+     - Bench runs `halo`, `workload` and `pair` on revision C, and the
+       twelve runs with `hold` and `event_burst` in both sign-off
+       configurations (run 029).
+   * - G5
+     - high
+     - Synthesis mapped to 833 ps grows the scan netlist by 76 to 91 um2, and
+       the starting utilization rises to 56.84 to 56.87%, above the 56.8%
+       that the listed row keeps. The margin under the next rounding step
+       was about 57 um2.
+     - Synthesis maps to the 1.0 GHz constraints, and the layout's repair
+       closes the grade after the floorplan with SLVT cells, which share the
+       LVT footprints. Revision C then starts at 56.72%.
+     - The floorplan check on the three syntheses of run 028 and on the
+       release layout (run 029).
+   * - G6
+     - medium
+     - Closing the grade swaps cells to SLVT and sizes them up. The faster
+       cells shorten the short paths too, and hold misses at FF can follow
+       where setup repair ran last.
+     - Hold is repaired after setup in every repair step, with the margins
+       of 1.3 (7 ps, and 8 ps more at the SRAM clock pins). The records give
+       hold buffers by class against those of 1.3.
+     - The `slack` check at FF in both configurations, and the hold buffers
+       by class (run 029).
+   * - G7
+     - medium
+     - The SRAM models take 10% more delay and check time each way. Timed at
+       the grade, 1.3's placement missed by 64.9 ps from the row stage to
+       bank 6's `ce_in`.
+     - The layout closes to the grade's constraints, which keep the 10%
+       derates, so placement and repair see the bank paths at 833 ps.
+     - The path listings by unit before and after closure (runs 028 and
+       029).
+   * - P1
+     - medium
+     - The sign-off power total adds the specification's 3 mW per bank and
+       1 mW per line buffer to the SRAM Liberty's own energy per clock edge,
+       so its macro share holds two estimates of the same SRAMs. The
+       specification's 50 mW for the block was never set against a measured
+       figure.
+     - The records give the command's breakdown at both grades, and the
+       standard cells' share as the total less the macro power. The
+       specification's Power section marks the figures that rest on the
+       SRAM models as estimates.
+     - The power breakdowns of run 029.
+   * - P3
+     - medium
+     - Revision B's layout was proved only against the synthesis of its
+       patched RTL. The proof of 1.4's layout against its RTL can be read as
+       covering revision B, which is another layout.
+     - The proof of 1.4 is stated for 1.4 alone. Revision B's gap stays open
+       under release 1.3, and the rebuild of 1.3 tries the proof again with
+       a larger budget.
+     - `equivalence-final` on 1.4 and the rebuild of 1.3 (run 029).
+   * - P4
+     - medium
+     - Part of revision B's ECO left on main keeps scripts that make no
+       longer runs, beside RTL that already holds the change. Naming 1.4
+       revision B would also hide that its layout is new.
+     - The ECO leaves main as a whole, and release 1.3 (fdadd31) keeps it
+       buildable. The specification and the interface guide name revisions
+       A, B and C, and software tells A from B and C by `pslverr` at 0x024.
+     - CI on 1.4, the rebuild of 1.3 and bench run `hold` on revision C
+       (run 029). Run 028 shows `hold` failing on revision A's RTL.

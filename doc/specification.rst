@@ -701,24 +701,35 @@ Clocks and test
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 14 16 16 14 40
 
    * - Clock
-     - `func`
+     - `func`, 1.0 GHz
+     - `func`, 1.2 GHz grade
      - `shift`
      - Drives
    * - `clk`
      - 1.0 ns
+     - 0.833 ns
      - 10.0 ns
      - Datapath, banks, line buffers, core side of every crossing
    * - `pclk`
      - 5.0 ns
+     - 4.165 ns
      - 10.0 ns
      - APB slave, shadow registers, request side of the commit handshake
 
+From release 1.4 one layout is signed off at two grades: at the 1.0 GHz of
+this specification, and at a 1.2 GHz grade. At the grade a sector's frame
+of 4,160 cycles takes 3.47 us, so the chip can read the sensor at up to
+288,000 frames/s. The grade is signed off with `pclk` at 240 MHz, five core
+periods, which is the rate at which the bench runs it. The APB budget and
+scan shift are the same at both grades.
+
 The clocks are asynchronous. Every crossing is a two-flop synchronizer, or
 data held stable and qualified by one, and its delay is bounded by one core
-period. Clock gates cover register groups that load on an enable (gain words,
+period of the grade, 833 ps, which also meets the 1.0 GHz bound. The bound
+holds in every mode, scan shift included. Clock gates cover register groups that load on an enable (gain words,
 FIFO entries, gather registers and valid-gated stages), and take `scan_en` as
 their test enable.
 
@@ -772,28 +783,44 @@ Timing targets
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 35 35
 
    * - Item
-     - Target
+     - 1.0 GHz
+     - 1.2 GHz grade
    * - Corners
      - SS 0.63 V 100 C for setup, FF for hold, 5% OCV early and late
+     - the same
    * - Uncertainty
      - setup 30 ps on `clk`, 150 ps on `pclk`; hold 8 ps
+     - the same
    * - Halo ports
      - input and output 500 ps of the cycle, minimum 0
+     - 416.5 ps (50%)
+   * - Scan ports in `func`, chain 7 on `pclk` included
+     - 500 ps
+     - 416.5 ps
    * - Pixel input
      - input 400 ps
+     - 333.2 ps (40%)
    * - Events and counts
      - input and output 550 ps
+     - 458.15 ps (55%)
    * - APB
      - input and output 2.0 ns
+     - the same
+   * - Crossings and resets
+     - 1.0 ns in `func`, 833 ps in `shift`
+     - 833 ps in every mode
    * - Scan ports in `shift`
      - 50% of the period
+     - the same
    * - Clock tree
      - insertion at most 350 ps, skew at most 80 ps
+     - the same
    * - Cells
      - SLVT at most 32%, LVT unrestricted
+     - the same
 
 The halo budget splits one cycle between two abutted copies: each copy spends
 500 ps from its register to its pin or from its pin to its register. The
