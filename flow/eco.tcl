@@ -143,17 +143,24 @@ proc adjust_feeder {driver add} {
 
 # Size each SRAM's clock buffer for the lead on the routed tree
 # The tree aimed the lead from placement estimates and one trial global route, and the routed mean
-# misses it by up to 15 ps. The lead is set on the middle of the range of the SRAM's registers, so that
-# the first and the last of them fall inside the window alike. A size of the SRAM's own buffer moves its
-# clock by a few picoseconds; where no size brings an SRAM that comes late near enough, the last feeder
-# of its chain is taken out, which the next pass sizes on the wires as routed then.
-proc size_srams {sizes lead remove_feeders} {
+# misses it by up to 15 ps. Each size is judged by the range of leads over the SRAM's input registers:
+# the size whose range keeps the widest margin inside the window is taken, so that the first and the
+# last register fall inside alike, also where the range is nearly as wide as the window. A size of the
+# SRAM's own buffer moves its clock by a few picoseconds, and the LVT and SLVT sizes interleave; where
+# no size brings an SRAM that comes late inside, the last feeder of its chain is taken out, which the
+# next pass sizes on the wires as routed then.
+proc lead_range {sram_clock arrivals} {
+  set leads [lmap arrival $arrivals {expr {$arrival - $sram_clock}}]
+  return [list [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+}
+
+proc size_srams {sizes window remove_feeders} {
+  lassign $window low high
   set block [ord::get_db_block]
   set changed {}
   foreach sram [get_cells -filter "ref_name =~ fakeram*" *] {
     set clock_pin [get_pins -of_objects $sram -filter "name == clk"]
     set arrivals [lmap pin [sram_input_registers $sram] {clock_arrival $pin slow}]
-    set register_arrival [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
     set clock_net [[sta::sta_to_db_pin $clock_pin] getNet]
     set driver NULL
     foreach iterm [$clock_net getITerms] {
@@ -165,27 +172,29 @@ proc size_srams {sizes lead remove_feeders} {
       error "eco: [get_full_name $sram] has no clock buffer of its own"
     }
     set old_master [$driver getMaster]
-    set before [expr {$register_arrival - [clock_arrival $clock_pin slow]}]
-    set best [list $old_master [expr {abs($before - $lead)}] $before]
+    set before [lead_range [clock_arrival $clock_pin slow] $arrivals]
+    set best [list $old_master [expr {min([lindex $before 0] - $low, $high - [lindex $before 1])}] $before]
     foreach master $sizes {
       $driver swapMaster $master
-      set routed_lead [expr {$register_arrival - [clock_arrival $clock_pin slow]}]
-      if {abs($routed_lead - $lead) < [lindex $best 1] - 0.5} {
-        set best [list $master [expr {abs($routed_lead - $lead)}] $routed_lead]
+      set range [lead_range [clock_arrival $clock_pin slow] $arrivals]
+      set margin [expr {min([lindex $range 0] - $low, $high - [lindex $range 1])}]
+      if {$margin > [lindex $best 1] + 0.5} {
+        set best [list $master $margin $range]
       }
     }
     $driver swapMaster [lindex $best 0]
     set input_net [[$driver findITerm A] getNet]
     set action "with [[lindex $best 0] getName]"
 
-    # Take out the last feeder where the SRAM still comes more than 3 ps late
+    # Take out the last feeder where the SRAM still comes late, its first register under the window
     set feeder NULL
     foreach iterm [$input_net getITerms] {
       if {[$iterm isOutputSignal]} {
         set feeder [$iterm getInst]
       }
     }
-    if {$remove_feeders && [lindex $best 2] < $lead - 3.0 && $feeder ne "NULL" && [string match *_feeder_* [$feeder getName]]} {
+    if {$remove_feeders && [lindex $best 1] < 0 && [lindex $best 2 0] < $low && $feeder ne "NULL" &&
+        [string match *_feeder_* [$feeder getName]]} {
       set feed_net [[$feeder findITerm A] getNet]
       [$driver findITerm A] disconnect
       [$driver findITerm A] connect $feed_net
@@ -196,7 +205,8 @@ proc size_srams {sizes lead remove_feeders} {
     } elseif {[lindex $best 0] ne $old_master} {
       lappend changed $input_net $clock_net
     }
-    puts [format "eco: %s lead %.1f ps, %.1f ps %s" [get_full_name $sram] $before [lindex $best 2] $action]
+    puts [format "eco: %s lead %.1f to %.1f ps, %.1f to %.1f ps %s, margin %.1f ps" [get_full_name $sram] \
+      {*}$before {*}[lindex $best 2] $action [lindex $best 1]]
   }
   return $changed
 }
@@ -220,17 +230,18 @@ proc clear_wires {nets} {
 # Size the leaves and SRAM buffers, and route the nets that changed
 # A repair round that finds nothing to mend routes nothing, so the sizes are routed here and not
 # left to the repair that follows.
-proc size_and_route {sizes lead remove_feeders route_args} {
+proc size_and_route {sizes window remove_feeders route_args} {
   global_route -start_incremental
-  clear_wires [concat [size_leaves $sizes $remove_feeders] [size_srams $sizes $lead $remove_feeders]]
+  clear_wires [concat [size_leaves $sizes $remove_feeders] [size_srams [concat $sizes $::sram_lvt_sizes] $window $remove_feeders]]
   global_route -end_incremental
   detailed_route {*}$route_args
 }
 
 set sizes [lmap size $::env(ECO_SRAM_BUFFERS) {[ord::get_db] findMaster $size}]
-set lead $::env(ECO_SRAM_LEAD)
+set window $::env(ECO_SRAM_LEAD_WINDOW)
+set ::sram_lvt_sizes [lmap size $::env(ECO_SRAM_LVT_BUFFERS) {[ord::get_db] findMaster $size}]
 set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0]
-size_and_route $sizes $lead 1 $route_args
+size_and_route $sizes $window 1 $route_args
 
 # Repair hold to the margin, then setup and the limits, on extracted wires
 # Each round routes its changes and extracts again, and a round that loses is undone.
@@ -238,7 +249,7 @@ repair_routed $hold_margin $rules $route_args
 
 # Size the leaves and SRAM buffers again on the wires as routed now, and repair once more
 extract_routed $rules
-size_and_route $sizes $lead 0 $route_args
+size_and_route $sizes $window 0 $route_args
 repair_routed $hold_margin $rules $route_args
 extract_routed $rules
 report_corners "repaired"

@@ -13,14 +13,17 @@ export ROUTE_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export ECO_HOLD_MARGIN = 7
 # Hold uncertainty at the SRAM clock pins in the ECO: the 8 ps of every clock and 8 ps more
 export ECO_SRAM_HOLD_UNCERTAINTY = 16
-# Sizes that the ECO may give each SRAM's own clock buffer to set its lead
+# Sizes that the ECO may give each SRAM's own clock buffer, and each leaf buffer, to set its lead
 export ECO_SRAM_BUFFERS = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL \
                           BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-# Lead that the ECO aims each SRAM at, on the middle of its registers' range
-# The clock report reads the leads on the hand-off parasitics, where they came out 1.1 to 3.8 ps above
-# the ECO's own extraction of the same wires (run 018), so the ECO aims 3 ps under the 30 ps that the
-# tree aims at.
-export ECO_SRAM_LEAD = 27
+# More sizes for the SRAM's own buffer alone, in LVT, whose delays fall between those of the SLVT sizes
+export ECO_SRAM_LVT_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+                              BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+# Window of each SRAM's lead over its input registers, on the ECO's own extraction: the 20 to 40 ps
+# of the specification less 2.5 ps. The clock report reads the leads on the hand-off parasitics, where
+# they came out 1.1 to 3.8 ps above the ECO's extraction of the same wires (run 018), and 2.5 ps above
+# on bank 1 of release 1.4's first build (run 029), whose registers' leads span 14.7 ps.
+export ECO_SRAM_LEAD_WINDOW = 17.5 37.5
 # A leaf that no size brings within this many picoseconds of its group's mean arrival gets one feeder
 # more, or one less, before the repair
 export ECO_LEAF_FEEDER_ERROR = 6
