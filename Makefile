@@ -449,7 +449,7 @@ $(addprefix $(VIEWS_DIR)/,$(SHARED_VIEWS)): $(VIEWS_DIR)/%: $(VIEWS_SHARED)/% | 
 	ln -sfn $(abspath $<) $@
 endif
 
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(MODEL_SDCS)
 
 # Hold buffers of the scan steps at the fast corner, by the clock stages that two neighbours do not share
 scan-steps: $(VIEWS_DIR)/$(DESIGN_NAME)_ff.spef
@@ -481,7 +481,7 @@ LIBERTY_BOUNDARY = python3 checks/liberty_boundary.py --views $(VIEWS_DIR) --des
                    --timer "$(PNR_VIEWS_RUN)" --limit 10 --clocks $(BOUNDARY_CLOCKS) $(addprefix --mode ,$(2)) \
                    $(foreach corner,$(3),--corner $(corner) "$(call corner_libs,$(call upper_corner,$(corner)))") $(4)
 
-liberty-boundary: $(VIEW_FILES)
+liberty-boundary: $(VIEW_FILES) $(MODEL_SDCS)
 	$(call LIBERTY_BOUNDARY,$(BOUNDARY_DIR),$(HANDOFF_MODES),$(VIEWS_CORNERS))
 
 # The check must refuse a slow functional model whose setup arc of halo_w_in[0] is 20 ps longer,
@@ -494,7 +494,7 @@ BOUNDARY_BAD = awk -v pin='$(2)' -f tests/cases/liberty_boundary_bad/shift_arc.a
                    echo "liberty-boundary-bad: the shifted arc of the $(1) model passed"; exit 1; fi; } && \
                grep -F "FAIL $(1) ss $(2) setup_rise" $(BOUNDARY_DIR)_bad_$(1).log
 
-liberty-boundary-bad: $(VIEW_FILES)
+liberty-boundary-bad: $(VIEW_FILES) $(MODEL_SDCS)
 	mkdir -p $(BOUNDARY_DIR)_bad
 	$(call BOUNDARY_BAD,func,halo_w_in[0])
 	$(call BOUNDARY_BAD,shift,scan_in[0])
