@@ -124,6 +124,27 @@ for {set round 0} {$round < 30} {incr round} {
 }
 
 # Anchor each group on the nearest placed cell, so that no group lands in a channel or on a macro
+# Global placement leaves cells over the macros' halos and the channels' soft blockages, which
+# detailed placement then moves out; a group anchored there moved up to 12 um (run 029), so a cell
+# inside a macro or a placement blockage is not taken as an anchor.
+set keep_out {}
+foreach blockage [$block getBlockages] {
+  lappend keep_out [$blockage getBBox]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend keep_out [$inst getBBox]
+  }
+}
+proc kept_out {x y} {
+  foreach box $::keep_out {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc anchor {x y} {
   set best ""
   set best_distance inf
@@ -133,6 +154,9 @@ proc anchor {x y} {
       continue
     }
     set box [$inst getBBox]
+    if {[kept_out [$box xMin] [$box yMin]]} {
+      continue
+    }
     set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
     if {$distance < $best_distance} {
       set best [list [$box xMin] [$box yMin]]
