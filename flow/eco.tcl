@@ -186,14 +186,16 @@ proc size_srams {sizes window remove_feeders} {
     set input_net [[$driver findITerm A] getNet]
     set action "with [[lindex $best 0] getName]"
 
-    # Take out the last feeder where the SRAM still comes late, its first register under the window
+    # Take out the last feeder where the SRAM still comes late: the middle of its registers' leads more
+    # than 3.5 ps under the middle of the window, as release 1.3 took it out 3 ps under a 27 ps aim
     set feeder NULL
     foreach iterm [$input_net getITerms] {
       if {[$iterm isOutputSignal]} {
         set feeder [$iterm getInst]
       }
     }
-    if {$remove_feeders && [lindex $best 1] < 0 && [lindex $best 2 0] < $low && $feeder ne "NULL" &&
+    set middle [expr {([lindex $best 2 0] + [lindex $best 2 1]) / 2.0}]
+    if {$remove_feeders && $middle < ($low + $high) / 2.0 - 3.5 && $feeder ne "NULL" &&
         [string match *_feeder_* [$feeder getName]]} {
       set feed_net [[$feeder findITerm A] getNet]
       [$driver findITerm A] disconnect
