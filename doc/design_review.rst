@@ -434,7 +434,8 @@ power recovery that was set aside, P1, P3 and P4, hold for this release too.
        was about 57 um2.
      - Synthesis maps to the 1.0 GHz constraints, and the layout's repair
        closes the grade after the floorplan with SLVT cells, which share the
-       LVT footprints. Revision C then starts at 56.72%.
+       LVT footprints. Revision C then starts at 56.76% (9,209 um2 of
+       cells), as release 1.3 did.
      - The floorplan check on the three syntheses of run 028 and on the
        release layout (run 029).
    * - G6

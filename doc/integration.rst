@@ -5,8 +5,9 @@ LAMBARENE-ECP is delivered as a hard macro for ASAP7 that you array sixteen
 times, four copies a row in four rows, abutted east to west, with a routing
 channel between the rows. This page says what the chip must provide around
 each copy and how to time it. Ports and registers are in the interface guide.
-The figures come from the release run of release 1.3 (run 027), on the base,
-unless a table or section says otherwise.
+The figures come from the release run of release 1.4 (run 029), at 1.0 GHz,
+unless a table or section says otherwise; section Grades says what differs
+at the 1.2 GHz grade.
 
 Abutment and pin order
 ----------------------
@@ -111,11 +112,11 @@ Clocks and resets
      - Functional, shift
      - What the chip must deliver
    * - `clk`
-     - 1.0 GHz, 100 MHz
+     - 1.0 GHz (1.2 GHz at the grade), 100 MHz
      - The same edge to every copy within the skew that halo timing allows
        (below), with a slew of at most 60 ps at the pin
    * - `pclk`
-     - 200 MHz, 100 MHz
+     - 200 MHz (240 MHz at the grade), 100 MHz
      - Asynchronous to `clk`; any phase
    * - `rst_n`
      - asynchronous
@@ -145,13 +146,13 @@ shifted by the arrival that the routed tree gives at each corner:
      - TT
      - FF
    * - `clk`
-     - 283.9 ps
-     - 218.6 ps
-     - 184.0 ps
+     - 282.4 ps
+     - 219.8 ps
+     - 186.7 ps
    * - `pclk`
-     - 126.4 ps
-     - 96.2 ps
-     - 80.1 ps
+     - 122.9 ps
+     - 94.0 ps
+     - 78.7 ps
 
 Each hand-off SDC states in its header the arrival that it was built from,
 measured in OpenSTA on the views' SPEF, and the register that the sign-off
@@ -240,11 +241,11 @@ not covered by the block's sign-off.
      - Drop
      - Worst point
    * - VDD
-     - 0.756% (5.3 mV)
-     - An inverter in the band, x = 152.8 um, y = 119.1 um
+     - 0.640% (4.5 mV)
+     - A clock buffer west of the band, x = 81.0 um, y = 94.8 um
    * - VSS
-     - 0.857% (6.0 mV)
-     - A clock buffer between banks 4 and 5, x = 174.2 um, y = 166.3 um
+     - 0.712% (5.0 mV)
+     - Bank 4's clock feeder between banks 4 and 5, x = 173.8 um, y = 179.8 um
 
 M7 runs north to south on a 64 nm pitch, with tracks at x = 0.016 + 0.064n
 um, 4,752 across a copy. The kit's M6 to M7 power via for a 0.288 um wire
@@ -326,41 +327,57 @@ next section explains.
 Revisions
 ~~~~~~~~~
 
-Release 1.3 delivers two revisions on the same base layers. Revision A is the
-base, the design of the frozen RTL with its spare cells. Revision B adds the
-statistics hold (the HOLD register at 0x024 of the interface guide) as a
-metal-only ECO on the spares of the base. `make handoff` writes revision A's
-views into `build/views/` and `make handoff-eco1` writes revision B's into
-`build/eco1/views/`:
+Release 1.4 carries revision C: the statistics hold (the HOLD register at
+0x024 of the interface guide) is an ordinary register of the APB register
+file, synthesized, placed and routed with the rest of the block. Its
+function is that of revision B, the metal-only ECO of release 1.3, and
+software tells both from revision A by an access to 0x024, which revision A
+answers with `pslverr`. Revision C is a new layout: its GDS, netlist, SPEF
+and models are its own and replace those of 1.3, whose views belong to
+revisions A and B (release 1.3, commit fdadd31). The outline, the pins and
+their order, the supply pins and the grid are those of 1.3.
+
+The layout holds 60 spare groups on `clk` and one of four flops on `pclk`
+(specification, Spare cells), all unused and tied, for the next metal-only
+change. Each spare flop is on a scan chain, so the scan chain lengths count
+them.
+
+Grades
+~~~~~~
+
+One layout is signed off at two grades: at the specification's 1.0 GHz
+(`clk` 1.0 ns, `pclk` 5.0 ns) and at the 1.2 GHz grade (`clk` 0.833 ns,
+`pclk` 4.165 ns, 240 MHz). The grade keeps every port's share of the period
+(halo and scan ports 50%, pixel input 40%, events and counts 55%), the APB
+budget of 2.0 ns and the shift mode. `make handoff` writes the 1.0 GHz views
+into `build/views/` and the grade's into `build/g12/views/`:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - View
-     - Revisions
-   * - `lambarene_ecp.lef`, `lambarene_ecp.pins`
-     - One view for both: revision B's abstract and pin order equal the
-       base's, and `make abstract-eco1` compares them
-   * - `lambarene_ecp.gds`
-     - One for each revision; they differ only in metal and via layers
-   * - `lambarene_ecp.v`
-     - One for each revision; revision B's uses spare cells that revision
-       A leaves tied
-   * - `lambarene_ecp_{ss,tt,ff}.spef`
-     - One for each revision
-   * - `lambarene_ecp_{func,shift}_{ss,tt,ff}.lib` and `.sdc`
-     - One for each revision
+     - Grades
+   * - `lambarene_ecp.gds`, `.lef`, `.pins`, `.v`, `{ss,tt,ff}.spef`
+     - One for both; the grade's folder links them
+   * - `lambarene_ecp_{func,shift}_{ss,tt,ff}.lib`
+     - One set for both; the grade's folder links them (see below)
+   * - `lambarene_ecp_func_{ss,tt,ff}.sdc`
+     - One for each grade, with that grade's periods and port budgets
+   * - `lambarene_ecp_shift_{ss,tt,ff}.sdc`
+     - One for both; the shift mode is the same at both grades
 
-Floorplan, power grid and abstract are the same for both, so the chip can be
-planned once and take either revision's GDS. Time and simulate the chip with
-the netlist, SPEF and models of the revision that it carries. Software tells
-the revisions apart by an access to 0x024, which revision A answers with
-`pslverr`.
+The Liberty models hold timing arcs, which do not depend on the period or on
+the port budgets. The boundary check, run at each grade with the grade's
+constraints against the same models, found every time within 0.6 ps at
+both grades (run 029), so one set serves both. Time the chip at the
+grade with the grade's constraints and the same models.
 
-The base holds 58 spare groups on `clk` and one of four flops on `pclk`
-(specification, Spare cells). Each spare flop is on a scan chain, so the scan
-chain lengths are those of the base in both revisions.
+At the grade the functional setup slack is +48.9 ps at SS (+136.4 ps at
+1.0 GHz); hold, the shift mode, the clock tree and the SRAM leads are those
+of the one layout. The power at TT rises to 87.2 mW (77.3 mW at 1.0 GHz), an
+estimate as below, and the static drop with it to 0.767% on VDD and 0.853%
+on VSS, inside the block's 1.25% (run 029).
 
 Scan shift across an abutment
 -----------------------------
@@ -399,8 +416,9 @@ models of run 024 that made the worst hold at SS 316.9 ps instead of
 20.4 ps.
 
 The figures below come from the shift models of release 1.2 (run 024) and
-were not measured again on release 1.3, whose models moved by less than a
-picosecond at the boundary (run 027). A netlist
+were not measured again on releases 1.3 and 1.4 (revision C is a new
+layout, and its boundary check is in run 029; this measurement was not
+repeated on its models). A netlist
 `abut.v` instantiated the block twice, as `u_west` and `u_east`, with shared
 `clk`, `pclk` and `scan_en`, and `u_west/scan_out[j]` joined to
 `u_east/scan_in[j]`. OpenSTA timed it on the shift model of each corner, with
@@ -488,36 +506,37 @@ copies with equal arrivals (`make pair-timing`):
      - Setup, FF
      - Hold, FF
    * - Halo, west copy to east, functional
-     - +556.0 ps
-     - +192.6 ps
-     - +748.6 ps
-     - +91.5 ps
+     - +562.7 ps
+     - +198.0 ps
+     - +757.6 ps
+     - +94.5 ps
    * - Halo, east copy to west, functional
-     - +542.3 ps
-     - +229.7 ps
-     - +749.3 ps
-     - +105.3 ps
+     - +611.5 ps
+     - +185.7 ps
+     - +786.3 ps
+     - +80.5 ps
    * - Scan, west copy to east, functional constraints
-     - +467.5 ps
-     - +179.5 ps
-     - +686.4 ps
-     - +86.4 ps
+     - +518.2 ps
+     - +173.8 ps
+     - +707.4 ps
+     - +86.0 ps
    * - Halo and scan, scan shift
-     - +9,302 ps or more
-     - +179.5 ps or more
-     - +9,558 ps or more
-     - +86.4 ps or more
+     - +9,355 ps or more
+     - +173.8 ps or more
+     - +9,575 ps or more
+     - +80.5 ps or more
 
 The pair is timed with both copies' `clk` pins at the same arrival. A later
 arrival at the capturing copy eats its hold slack, so keep the skew between
-the `clk` pins of abutted copies well under the 91.5 ps of the worst halo
-hold path at FF.
+the `clk` pins of abutted copies well under the 80.5 ps of the worst halo
+hold path at FF. At the grade the functional setup slacks are smaller by
+the shorter period (section Grades); hold does not change.
 
 Hold inside the block is repaired to 7 ps beyond the 8 ps uncertainty, and
 to 8 ps more into the SRAMs, on the block's own extracted wires. Flat timing
 of the whole chip moves a block's hold by a few picoseconds, and those 7 ps
 are meant to cover that. In this release the sign-off parasitics leave every
-path at +11.6 ps or more at FF, in both revisions.
+path at +9.8 ps or more at FF, at both grades.
 
 Known limits and open items
 ---------------------------
@@ -529,18 +548,17 @@ Known limits and open items
    * - Item
      - Status
    * - SRAM clock lead
-     - Every SRAM leads each of its input registers by 21.1 to 35.8 ps at
+     - Every SRAM leads each of its input registers by 23.1 to 37.5 ps at
        SS, inside the 20 to 40 ps window. Hold at every SRAM input is met
-       at FF by 11.6 ps or more in the sign-off timing.
+       at FF by 9.8 ps or more in the sign-off timing.
    * - Starting utilization
-     - 56.8% of the L at the floorplan against 53% without the spares, and
-       56.9% with them (open); the outline is the frozen one that your array
-       is planned on.
+     - 56.8% of the L at the floorplan against 53% without the spares
+       (56.76%, as in release 1.3), and 56.9% with them (open); the outline
+       is the frozen one that your array is planned on.
    * - Global routing
-     - Three gcell edges one track over the capacity left after the
+     - Four gcell edges one track over the capacity left after the
        pin-access reserve before detailed routing, each with free tracks;
-       detailed routing ends with no violation, and so does revision B's
-       route.
+       detailed routing ends with no violation.
    * - Liberty models
      - One model per mode and corner. Figures that rest on the SRAM views
        are estimates, because the SRAM views are typical only.

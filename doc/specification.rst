@@ -976,8 +976,12 @@ The groups are placed after global placement and before the clock tree by
 40 centres on the heaviest bins, moves them to the weighted mean of their
 bins, and then adds a group at the register farthest from any group until
 every register lies within the reach. Each group is anchored on the placed
-cell nearest its centre, so that no group falls into a channel or onto a
-macro, and detailed placement legalizes it.
+cell nearest its centre that lies outside the macros and the placement
+blockages, so that no group falls into a channel or onto a macro, and
+detailed placement legalizes it. Global placement leaves some cells over the
+macros' halos, which detailed placement moves out; from release 1.4 those
+cells are not taken as anchors, because a group anchored on one moved 12 um
+and left a register out of reach (run 029).
 
 The reach is 25 um. A spare at distance L adds two wires of length L to a
 path, one to the spare and one back. With the platform's wire estimate (0.032
@@ -1050,7 +1054,42 @@ nets turn.
 The static drop limit of 2.5% per rail is shared because the drops add: the
 block takes 1.25% from the via stacks down, and the chip's grid above them
 the other 1.25%. For the drop analysis each bank dissipates 3 mW and each
-line buffer 1 mW, about 50 mW for the block at the typical corner.
+line buffer 1 mW, on top of what the SRAM's Liberty view states.
+
+The sign-off power runs the workload on the routed netlist at the typical
+corner, with the extracted wires and the activity of every pin. Earlier
+issues of this page gave about 50 mW for the block, a figure that was never
+set against a measured one. Release 1.4 measured (run 029):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Power at TT, workload
+     - 1.0 GHz
+     - 1.2 GHz grade
+   * - Block total (estimate)
+     - 77.3 mW
+     - 87.2 mW
+   * - SRAMs (estimate): their Liberty energy per clock edge, and 3 mW per
+       bank and 1 mW per line buffer
+     - 54.6 mW (28.6 and 26.0)
+     - 60.1 mW (34.1 and 26.0)
+   * - Standard cells: the total less the SRAMs
+     - 22.7 mW
+     - 27.2 mW
+   * - of which clock network, sequential, combinational
+     - 7.4, 8.7, 6.6 mW
+     - 8.9, 10.4, 7.9 mW
+   * - Internal, switching, leakage (cells and SRAM Liberty)
+     - 40.8, 9.0, 1.5 mW
+     - 48.9, 10.8, 1.5 mW
+
+The SRAM figures are estimates: the kit's SRAM views are typical only, and
+the 3 mW and 1 mW are this page's planning figures, which the total adds to
+the views' own energy. So are the total and the static drop, which rest on
+them. The standard cells' share is measured on the routed layout, glitches
+aside.
 
 Revisions
 ---------
@@ -1084,4 +1123,5 @@ that flow, because the RTL now holds the change. The spare cells of release
 
 The function on this page is that of every revision, HOLD aside. The figures
 of synthesis, layout and scan are those of revision A, from the base of
-release 1.3.
+release 1.3, unless a section gives those of release 1.4 (revision C); the
+README and run 029 give release 1.4's.

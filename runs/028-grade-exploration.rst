@@ -125,7 +125,12 @@ check read:
      - 9,187
      - 56.72%
 
-Only c10 stays clear of the rounding step at 56.85%. Synthesis now maps to
+Only c10 stays clear of the rounding step at 56.85%. The release build of
+revision C (run 029), from the same synthesis (33,023.0 um2 with the macros,
+the same netlist byte for byte as a rebuild of c10's commit), reads 9,209 um2
+and 56.76% at its floorplan, 22 um2 above the figure read here for c10; c10's
+floorplan was lost with its machine, so the cause of that difference is not
+known. The figure of run 029 is the one that stands. Synthesis now maps to
 the 1.0 GHz constraints (`SYNTH_FUNC_SDC`), and the layout closes to the
 grade. The floorplan's own repair found 199 endpoints under the grade's
 constraints and fixed them by sizing and threshold swaps, and the rest of the
