@@ -1058,7 +1058,7 @@ line buffer 1 mW, on top of what the SRAM's Liberty view states.
 
 The sign-off power runs the workload on the routed netlist at the typical
 corner, with the extracted wires and the activity of every pin. Earlier
-issues of this page gave about 50 mW for the block, a figure that was never
+editions of this page gave about 50 mW for the block, a figure that was never
 set against a measured one. Release 1.4 measured (run 029):
 
 .. list-table::

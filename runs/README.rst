@@ -234,3 +234,19 @@ unless the record says otherwise; before the clock tree they use ideal clocks.
      - 3 tracks over the adjusted capacity, all with free tracks
      - 0
      - SIGNOFF PASS, 28 and 29 passed; every project check passed on both layouts; starting utilization open; 44,883 cells
+   * - `028-grade-exploration`
+     - release 1.3 timed at the 1.2 GHz grade, five syntheses to the floorplan, revision C through the flow at the grade
+     - -73.3 (1.3 at the grade, placed); +30.1 at sign-off timing (c10)
+     - see record
+     - +9.8 (c10)
+     - see record
+     - (not drawn)
+     - no stage added; synthesis mapped to 1.0 GHz keeps the starting utilization under 56.85%
+   * - `029-release-1.4`
+     - `make signoff` from a clean checkout, one database at 1.0 GHz and at the grade, release bars of both, rebuild of release 1.3
+     - +136.4 at 1.0 GHz, +48.9 at the grade
+     - 0
+     - +9.8
+     - 4 tracks over the adjusted capacity, all with free tracks
+     - 0
+     - SIGNOFF PASS, 28 and 28 passed; every project check passed at both grades; starting utilization open; 44,463 cells
