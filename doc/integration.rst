@@ -181,6 +181,12 @@ writes the order of every chain, flop by flop, beside the layout
 (`scan_chains_cts.txt`), and the project's scan-shift simulation flushes
 every chain of the routed netlist.
 
+Shifting leaves every flop with test data, and writes the statistics banks
+and line buffers at random addresses, because their enables are decoded from
+flops on the chains. After any scan test, assert `rst_n` and `presetn` as at
+power-up, so that the clearing sweep restores the banks, and write and commit
+the settings again before the first frame.
+
 Power
 -----
 

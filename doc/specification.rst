@@ -733,6 +733,22 @@ holds in every mode, scan shift included. Clock gates cover register groups that
 FIFO entries, gather registers and valid-gated stages), and take `scan_en` as
 their test enable.
 
+From release 1.5 each SRAM's clock also passes through a clock gate of its
+own, placed by the macro, and then through the SRAM's own clock buffer to its
+pin. The path of every SRAM clock is therefore `clk`, the gate, the buffer,
+the pin. The gate's enable is a register of its own, loaded one cycle ahead
+with the decode of the next cycle's accesses: the reset's clearing sweep,
+every read, and every write, including one that waits a cycle in the write
+register for a read of its bank. An SRAM thus sees a rising edge exactly on
+the cycles on which its `ce_in` is high. By the bank plan in Structure, a
+bank is accessed on about 19% of the workload's cycles and a line buffer on
+about 70%. The enable is registered because the decode of `ce_in` is the
+grade's longest path into the SRAMs, and the gate's clock arrives about
+60 ps ahead of the registers. The RTL checks in every simulation, from the
+first reset on, that each enable equals its SRAM's `ce_in` in every cycle.
+The gates take `scan_en` as their test enable, so that shift is the same as
+without them.
+
 The clock tree keeps insertion at or below 350 ps and skew at or below 80 ps
 over every sink, SRAM clock pins included. SRAM clock pins sit 20 to 40 ps
 ahead of the registers that drive them at the SS corner, because the SRAMs
@@ -741,7 +757,10 @@ lead is made of buffer delay, which shrinks to about 0.57 of its SS value at
 FF, so no lead can stay inside the window at both corners, and hold at FF is
 left to the timing check. The port registers of each
 edge hang on one leaf buffer near that edge, close to the mean arrival.
-The registers that feed the SRAMs (the banks' shared address and write-data
+The flow takes each SRAM's clock gate off the clock net before the tree is
+built, and afterwards hangs the gate's clock pin on the register tree through
+feeders, so that the SRAM pin, measured through the gate and the buffer,
+leads its registers. The registers that feed the SRAMs (the banks' shared address and write-data
 registers, and each line buffer's own) have leaves of their own, each tuned
 to the mean arrival, and a clock gate above some of them gets a tuned buffer
 of its own, so that each SRAM's registers arrive within about 14 ps of each
@@ -777,6 +796,13 @@ current leaf's at most two stages up, and that is clocked no later at the FF
 corner. Where the paths part higher, the derates of each side's own clock
 path need hold buffers on the step, even with no skew between the two
 leaves. In `shift` both clocks run at 100 MHz from the tester.
+
+In shift every SRAM takes every edge, because `scan_en` opens its clock gate,
+and its `ce_in` and `we_in` are decoded from flops that are shifting. The
+banks and line buffers are therefore written at random addresses during a
+scan test, and only the clearing sweep of a core reset restores the banks.
+Both resets must follow any scan test, and the settings must be written and
+committed again, before frames are sent.
 
 Timing targets
 --------------
@@ -1084,6 +1110,16 @@ set against a measured one. Release 1.4 measured (run 029):
    * - Internal, switching, leakage (cells and SRAM Liberty)
      - 40.8, 9.0, 1.5 mW
      - 48.9, 10.8, 1.5 mW
+
+Release 1.5 aims to bring the standard cells' share, which rests on no
+SRAM view, to 21.0 mW or less at 1.0 GHz and 25.0 mW or less at the grade,
+at TT on the workload. The SRAM clock gates leave the SRAMs' fixed 26.0 mW
+as it is and cut the views' own energy by the duty of their accesses, to
+about 9.5 mW at 1.0 GHz and 11 mW at the grade, which would put the totals
+near 56.5 mW and 62 mW. Those SRAM figures and totals are estimates on the
+abstract view, whose energy per edge a compiled SRAM with its enable low
+does not draw, so the gates are judged by their cost to the standard cells
+alone.
 
 The SRAM figures are estimates: the kit's SRAM views are typical only, and
 the 3 mW and 1 mW are this page's planning figures, which the total adds to
