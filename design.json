@@ -86,7 +86,8 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "flow/lambarene_ecp.sdc",
+      "constraints/func_g12.sdc"
     ]
   },
   "goal": {
