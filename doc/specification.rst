@@ -743,8 +743,9 @@ register for a read of its bank. An SRAM thus sees a rising edge exactly on
 the cycles on which its `ce_in` is high. By the bank plan in Structure, a
 bank is accessed on about 19% of the workload's cycles and a line buffer on
 about 70%. The enable is registered because the decode of `ce_in` is the
-grade's longest path into the SRAMs, and the gate's clock arrives about
-60 ps ahead of the registers. The RTL checks in every simulation, from the
+grade's longest path into the SRAMs, and the gate's clock arrives 85 to
+120 ps ahead of the registers at SS, ahead of the SRAM's own buffer and its
+lead. The RTL checks in every simulation, from the
 first reset on, that each enable equals its SRAM's `ce_in` in every cycle.
 The gates take `scan_en` as their test enable, so that shift is the same as
 without them.

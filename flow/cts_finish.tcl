@@ -137,6 +137,40 @@ proc hang_on_tree {name iterms clock targets reach {spacing 0} {measured_pins {}
   return $state
 }
 
+# Hang an SRAM clock pin on the tree through its clock gate and a buffer of its own
+# The gate stands by the pin, the buffer drives the pin from the gate's output, and the feeders from
+# the tree reach the gate's clock pin. The lead is measured at the SRAM pin, through both.
+proc hang_through_gate {name gate iterm clock targets reach spacing} {
+  upvar block block leaf_master leaf_master dbu dbu scenes scenes
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set gated_net [$iterm getNet]
+  $iterm disconnect
+  set buffer [odb::dbInst_create $block $leaf_master "${name}_buffer"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $gated_net
+  set net [odb::dbNet_create $block "${name}_clock"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+
+  # Legalize the gate and the buffer before the feed is tuned, and end the feed at the gate
+  # Both start on the pin, inside the macro, and the rows beside it can take them several microns
+  # away, which first builds showed as up to 26 ps of lead lost between the tuning and a trial route.
+  detailed_placement
+  estimate_parasitics -placement
+  set box [$gate getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set state [list $name $x $y [list [timing_pin $iterm]] [$gate findITerm CLK]]
+  tune_feed $state $clock $targets $reach $spacing
+  return $state
+}
+
 # Try the buffer input on the tree nets and keep the best
 proc tune_feed {state clock targets reach spacing} {
   upvar block block dbu dbu scenes scenes
@@ -364,17 +398,18 @@ estimate_parasitics -placement
 set lead $::env(CTS_SRAM_LEAD)
 set sram_hangs {}
 foreach entry $::sram_clock_pins {
-  lassign $entry inst_name net_name
+  lassign $entry inst_name gate_name
   set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    error "clock tree: no SRAM $inst_name"
+  set gate [$block findInst $gate_name]
+  if {$inst eq "NULL" || $gate eq "NULL"} {
+    error "clock tree: no SRAM $inst_name or clock gate $gate_name"
   }
   set clock_pin [$inst findITerm clk]
   set sram [timing_instance $inst]
   set drivers [sram_input_registers $sram]
   set targets [dict create slow [expr {[mean_of [lmap pin $drivers {clock_arrival $pin slow}]] - $lead}]]
   set name [string map {\\ "" [ _ ] "" . _} $inst_name]
-  set state [hang_on_tree $name [list $clock_pin] clk $targets $::env(CTS_SRAM_REACH) $::env(CTS_FEEDER_SPACING)]
+  set state [hang_through_gate $name $gate $clock_pin clk $targets $::env(CTS_SRAM_REACH) $::env(CTS_FEEDER_SPACING)]
   dict set sram_hangs $name [list $state $drivers $targets]
 }
 detailed_placement

@@ -1,8 +1,9 @@
 # Clock tree preparation
 
-# Take the SRAM clock pins off their clock nets
-# The tree builder would give the SRAMs a macro tree of their own, far ahead of the registers that
-# feed them. They are hung on the register tree once it stands.
+# Take each SRAM's clock gate off its clock net
+# The tree builder would balance the gate like a register, which puts the SRAM behind the registers
+# that feed it, or give it a macro tree far ahead of them. The gate's clock pin is hung on the register
+# tree once it stands, with the SRAM's own buffer between the gate and the pin.
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -13,10 +14,20 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {$net eq "NULL"} {
     error "clock tree: [$inst getName] has no clock net"
   }
-  lappend ::sram_clock_pins [list [$inst getName] [$net getName]]
-  $iterm disconnect
+  set gate NULL
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set gate [$other getInst]
+    }
+  }
+  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]] || [llength [$net getITerms]] != 2} {
+    error "clock tree: [$inst getName] clock pin is not driven by a clock gate of its own"
+  }
+  $net setSigType CLOCK
+  lappend ::sram_clock_pins [list [$inst getName] [$gate getName]]
+  [$gate findITerm CLK] disconnect
 }
-puts "clock tree: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+puts "clock tree: [llength $::sram_clock_pins] SRAM clock gates taken off the tree"
 
 # Price clock wires as M5, where the trunks run, in place of the platform's average layer
 set_wire_rc -clock -layer M5

@@ -154,6 +154,15 @@ proc lead_range {sram_clock arrivals} {
   return [list [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
 proc size_srams {sizes window remove_feeders} {
   lassign $window low high
   set block [ord::get_db_block]
@@ -162,12 +171,7 @@ proc size_srams {sizes window remove_feeders} {
     set clock_pin [get_pins -of_objects $sram -filter "name == clk"]
     set arrivals [lmap pin [sram_input_registers $sram] {clock_arrival $pin slow}]
     set clock_net [[sta::sta_to_db_pin $clock_pin] getNet]
-    set driver NULL
-    foreach iterm [$clock_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver $clock_net]
     if {$driver eq "NULL" || ![string match *_buffer [$driver getName]]} {
       error "eco: [get_full_name $sram] has no clock buffer of its own"
     }
@@ -183,29 +187,32 @@ proc size_srams {sizes window remove_feeders} {
       }
     }
     $driver swapMaster [lindex $best 0]
-    set input_net [[$driver findITerm A] getNet]
     set action "with [[lindex $best 0] getName]"
+
+    # Find the SRAM's clock gate ahead of the buffer, and the feeder ahead of the gate
+    set gated_net [[$driver findITerm A] getNet]
+    set gate [net_driver $gated_net]
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "eco: [get_full_name $sram] clock buffer is not driven by the SRAM's clock gate"
+    }
+    set feed_pin [$gate findITerm CLK]
+    set input_net [$feed_pin getNet]
+    set feeder [net_driver $input_net]
 
     # Take out the last feeder where the SRAM still comes late: the middle of its registers' leads more
     # than 3.5 ps under the middle of the window, as release 1.3 took it out 3 ps under a 27 ps aim
-    set feeder NULL
-    foreach iterm [$input_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set feeder [$iterm getInst]
-      }
-    }
     set middle [expr {([lindex $best 2 0] + [lindex $best 2 1]) / 2.0}]
     if {$remove_feeders && $middle < ($low + $high) / 2.0 - 3.5 && $feeder ne "NULL" &&
         [string match *_feeder_* [$feeder getName]]} {
       set feed_net [[$feeder findITerm A] getNet]
-      [$driver findITerm A] disconnect
-      [$driver findITerm A] connect $feed_net
+      $feed_pin disconnect
+      $feed_pin connect $feed_net
       set action "$action, feeder [$feeder getName] taken out"
       odb::dbInst_destroy $feeder
       odb::dbNet_destroy $input_net
       lappend changed $feed_net $clock_net
     } elseif {[lindex $best 0] ne $old_master} {
-      lappend changed $input_net $clock_net
+      lappend changed $gated_net $clock_net
     }
     puts [format "eco: %s lead %.1f to %.1f ps, %.1f to %.1f ps %s, margin %.1f ps" [get_full_name $sram] \
       {*}$before {*}[lindex $best 2] $action [lindex $best 1]]
