@@ -167,13 +167,17 @@ proc anchor {x y} {
 }
 
 # Add groups at the registers farthest from any group until every register is within reach
+# A register that global placement left over a macro or a blockage, with no cell to anchor on within
+# reach, is left out: detailed placement moves it to a row, and the floorplan check measures the reach
+# of every register there.
 set anchors [lmap centre $centres {anchor {*}$centre}]
+set left_out {}
 while 1 {
   set farthest ""
   set farthest_distance 0
   foreach register $registers {
     set distance [lindex [nearest $anchors {*}$register] 1]
-    if {$distance > $farthest_distance} {
+    if {$distance > $farthest_distance && $register ni $left_out} {
       set farthest $register
       set farthest_distance $distance
     }
@@ -181,7 +185,15 @@ while 1 {
   if {$farthest_distance <= $reach} {
     break
   }
-  lappend anchors [anchor {*}$farthest]
+  set new_anchor [anchor {*}$farthest]
+  if {[kept_out {*}$farthest] && [lindex [nearest [list $new_anchor] {*}$farthest] 1] > $reach} {
+    lappend left_out $farthest
+    continue
+  }
+  lappend anchors $new_anchor
+}
+if {[llength $left_out]} {
+  puts "spares: [llength $left_out] registers over a macro or blockage left to detailed placement"
 }
 puts [format "spares: %d clk groups (%d set, %d added for reach), farthest register %.1f um from a group" \
   [llength $anchors] $groups [expr {[llength $anchors] - $groups}] [expr {$farthest_distance / $dbu}]]
