@@ -32,7 +32,7 @@ FUNC_SDC ?= constraints/func.sdc
 mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),constraints/$(1).sdc)
 
 .PHONY: all synth outline check-constraints floorplan spares spare-mix stitch place cts global-route route eco final power-sources equivalence equivalence-placed equivalence-final early \
-        check-floorplan check-floorplan-bad check-floorplan-spares-bad scan-steps scan-steps-bad check-floorplan-final path-classes picture picture-congestion picture-final handoff signoff clean
+        check-floorplan check-floorplan-bad check-floorplan-spares-bad scan-steps scan-steps-bad check-floorplan-final path-classes power-breakdown picture picture-congestion picture-final handoff signoff clean
 all: place
 
 $(SYNTH_DIR) $(FLOW_OUT):
@@ -234,6 +234,16 @@ path-classes: $(call path_stage_db,$(PATH_STAGE))
 	awk '{ key = $$2 " -> " $$3; count[key]++; if (!(key in worst) || $$1 < worst[key]) worst[key] = $$1 } \
 	     END { for (key in count) printf "%9.1f ps %6d endpoints  %s\n", worst[key], count[key], key }' \
 	  $(CHECKS_OUT)/paths_$(PATH_STAGE).txt | sort -n | head -n 30
+
+# Power by unit, class and cell role, from each configuration's sign-off power check
+POWER_RUNS ?= $(DESIGN_NAME) $(DESIGN_NAME)_g12
+power-breakdown: $(FLOW_OUT)/final.def
+	mkdir -p $(CHECKS_OUT)
+	for run in $(POWER_RUNS); do \
+	  python3 flow/power_breakdown.py --platform $(PLATFORM_DIR) $(BUILD_DIR)/signoff/$$run $< > $(CHECKS_OUT)/power_$$run.txt || \
+	    { tail -3 $(CHECKS_OUT)/power_$$run.txt; exit 1; }; \
+	  echo "power-breakdown: $(CHECKS_OUT)/power_$$run.txt"; \
+	done
 
 # Pictures: the placed layout with its density, the global route with its overflow, and the final layout
 PICTURE = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_VIEWS="$(MACRO_VIEWS)" PICTURE_MODE=$(1) \
