@@ -158,14 +158,11 @@ proc hang_through_gate {name gate iterm clock targets reach spacing} {
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
 
-  # Legalize the gate and the buffer before the feed is tuned, and end the feed at the gate
+  # Legalize the gate and the buffer before the feed is tuned
   # Both start on the pin, inside the macro, and the rows beside it can take them several microns
   # away, which first builds showed as up to 26 ps of lead lost between the tuning and a trial route.
   detailed_placement
   estimate_parasitics -placement
-  set box [$gate getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set state [list $name $x $y [list [timing_pin $iterm]] [$gate findITerm CLK]]
   tune_feed $state $clock $targets $reach $spacing
   return $state
