@@ -731,7 +731,9 @@ data held stable and qualified by one, and its delay is bounded by one core
 period of the grade, 833 ps, which also meets the 1.0 GHz bound. The bound
 holds in every mode, scan shift included. Clock gates cover register groups that load on an enable (gain words,
 FIFO entries, gather registers and valid-gated stages), and take `scan_en` as
-their test enable.
+their test enable. From release 1.5 the working gain table, which loads only
+in reset and at a commit, and the banks' write register, which loads on each
+write request and in reset, have clock gates of their own too.
 
 From release 1.5 each SRAM's clock also passes through a clock gate of its
 own, placed by the macro, and then through the SRAM's own clock buffer to its
