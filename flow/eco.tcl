@@ -241,9 +241,13 @@ proc clear_wires {nets} {
 # left to the repair that follows.
 proc size_and_route {sizes window remove_feeders route_args} {
   global_route -start_incremental
-  clear_wires [concat [size_leaves $sizes $remove_feeders] [size_srams [concat $sizes $::sram_lvt_sizes] $window $remove_feeders]]
+  set changed [concat [size_leaves $sizes $remove_feeders] [size_srams [concat $sizes $::sram_lvt_sizes] $window $remove_feeders]]
+  clear_wires $changed
   global_route -end_incremental
-  detailed_route {*}$route_args
+  if {[llength $changed]} {
+    detailed_route {*}$route_args
+  }
+  return [llength $changed]
 }
 
 set sizes [lmap size $::env(ECO_SRAM_BUFFERS) {[ord::get_db] findMaster $size}]
@@ -257,9 +261,16 @@ size_and_route $sizes $window 1 $route_args
 repair_routed $hold_margin $rules $route_args
 
 # Size the leaves and SRAM buffers again on the wires as routed now, and repair once more
-extract_routed $rules
-size_and_route $sizes $window 0 $route_args
-repair_routed $hold_margin $rules $route_args
+# A new size is judged on the old wires, and the new route of its net can move an SRAM's lead by 3 ps
+# (trial layouts of release 1.5), so the sizing repeats on the new wires until no size changes.
+for {set pass 0} {$pass < $::env(ECO_SIZE_PASSES)} {incr pass} {
+  extract_routed $rules
+  if {![size_and_route $sizes $window 0 $route_args]} {
+    puts "eco: sizes settled after [expr {$pass + 1}] passes on the repaired wires"
+    break
+  }
+  repair_routed $hold_margin $rules $route_args
+}
 extract_routed $rules
 report_corners "repaired"
 report_hold_buffers "eco"

@@ -19,11 +19,13 @@ export ECO_SRAM_BUFFERS = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_
 # More sizes for the SRAM's own buffer alone, in LVT, whose delays fall between those of the SLVT sizes
 export ECO_SRAM_LVT_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
                               BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-# Window of each SRAM's lead over its input registers, on the ECO's own extraction: the 20 to 40 ps
-# of the specification less 2.5 ps. The clock report reads the leads on the hand-off parasitics, where
-# they came out 1.1 to 3.8 ps above the ECO's extraction of the same wires (run 018), and 2.5 ps above
-# on bank 1 of release 1.4's first build (run 029), whose registers' leads span 14.7 ps.
-export ECO_SRAM_LEAD_WINDOW = 17.5 37.5
+# Window of each SRAM's lead over its input registers, on the ECO's own extraction. Through the SRAM
+# clock gate the clock report on the hand-off parasitics read the leads 3.5 ps below to 2.4 ps above
+# the ECO's figures (release 1.5's trial layouts), against 1.1 to 3.8 ps above without the gate (runs
+# 018 and 029), so the ECO aims 0.5 ps under the middle of the specification's 20 to 40 ps.
+export ECO_SRAM_LEAD_WINDOW = 19.5 39.5
+# Passes of the SRAM and leaf sizing on the repaired wires, each routed and repaired, until no size changes
+export ECO_SIZE_PASSES = 3
 # A leaf that no size brings within this many picoseconds of its group's mean arrival gets one feeder
 # more, or one less, before the repair
 export ECO_LEAF_FEEDER_ERROR = 6
