@@ -488,3 +488,130 @@ power recovery that was set aside, P1, P3 and P4, hold for this release too.
        A, B and C, and software tells A from B and C by `pslverr` at 0x024.
      - CI on 1.4, the rebuild of 1.3 and bench run `hold` on revision C
        (run 029). Run 028 shows `hold` failing on revision A's RTL.
+
+Release 1.5 stops each SRAM's clock on the cycles on which it is not
+accessed and gates two register groups that load rarely. Its plan was
+reviewed against the change request in the same way, which gave Q1 to Q5.
+The change itself was then worked through case by case on the RTL and the
+flow before the release layout was routed, which gave S1 to S3 and T1 to
+T2. The cases that showed no fault are listed after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - Q1
+     - high
+     - The flow takes every SRAM clock pin off its net before the tree is
+       built and hangs it on a buffer of its own. A gate in front of the pin
+       is then left driving nothing, and the SRAM runs on every cycle again.
+       Left on the pin, the wrapper's gate drives about 25 fF with about
+       173 ps of slew, and balanced by the tree builder it puts the SRAM
+       60 to 70 ps behind its registers.
+     - The SRAM clock path is `clk`, the gate by the macro, the SRAM's own
+       sized buffer, the pin. The flow takes the gate off the clock net,
+       stops with an error if an SRAM pin is not driven by a gate of its own,
+       and hangs the gate's clock pin so that the pin keeps its lead.
+     - The trace of every SRAM clock pin to its gate in the routed netlist
+       and the clock report's leads through the gate (run 032).
+   * - Q2
+     - medium
+     - The gate's enable taken from the `ce_in` decode, the grade's worst
+       path family (G7), would have too little time, because the gate's
+       clock arrives ahead of the registers. An optional enable could reset
+       low and lose the sweep's first write, or miss a write that waits.
+     - The enable is a register loaded a cycle ahead, equal to `ce_in` in
+       every cycle after the first reset. A check in each scheduler stops
+       every simulation in which they differ.
+     - Every bench run, and each check's failure on a broken enable
+       (run 031). The enable paths' slack at the grade (run 032).
+   * - Q3
+     - medium
+     - The power check credits the gates with about 19 mW of SRAM view
+       energy, which no cost in the standard cells can outweigh, though a
+       compiled SRAM saves far less.
+     - The gates are judged on the standard cells alone, at most 0.5 mW more
+       at either grade, and the SRAM view's energy is reported apart.
+     - The standard cells' share and the hold buffers by class with and
+       without the gates, on routed trial layouts (run 031).
+   * - Q4
+     - medium
+     - About 26 um2 of counted cells were left under 56.8% of the L. Ten
+       gates and enable registers and further gating could use it all.
+     - The budget is 9,235 um2 at the floorplan. Each change gives its area,
+       and gates that replace enable multiplexers are preferred.
+     - The floorplan check of each trial and of the release (runs 031 and
+       032).
+   * - Q5
+     - medium
+     - The specification said nothing of the SRAMs in scan shift, where they
+       take every edge and are written at random addresses.
+     - The specification states it, the gates take `scan_en` as their test
+       enable, and the integration notes ask for both resets and a new commit
+       after any scan test.
+     - The specification's Clocks and test section and the integration
+       notes' Scan section.
+   * - S1
+     - high
+     - With the gain table gated, global placement left
+       `u_bank_scheduler.update_data[121]` over bank 2, 29.3 um from the
+       nearest cell on which a spare group may be anchored. The spare step's
+       reach loop then added the same anchor forever, and `make place` never
+       ended.
+     - A register over a macro or blockage with no anchor within reach is
+       left to detailed placement, after which the floorplan check measures
+       every register's reach.
+     - `make place` and the floorplan check after routing (runs 031 and 032).
+   * - S2
+     - high
+     - On a routed trial, the clock report read two SRAMs outside 20 to 40 ps
+       at SS. The gate and buffer were tuned while they stood on the pin,
+       inside the macro, and legalization then moved them, which the trial
+       route's correction read as up to 26 ps of lost lead.
+     - The gate and buffer are legalized before the feed is tuned. The ECO
+       aims at the middle of the window and repeats its sizing on the new
+       wires until no size changes. Ending the feed at the gate, also
+       proposed, was tried and not kept (run 031).
+     - The clock report on the release layout (run 032).
+   * - S3
+     - low
+     - The specification said that the gate's clock arrives about 60 ps
+       ahead of the registers. A routed trial measured 86 to 117 ps at SS
+       and 54 to 74 ps at FF. The enable kept at least 336 ps of setup at
+       0.833 ns and 87.8 ps of hold at FF.
+     - The specification gives the measured range.
+     - The gate timing of the trial (run 031).
+   * - T1
+     - high
+     - The banks' write register holds 267 of the 305 registers that feed
+       the banks. Behind its new gate it leaves the tuned leaves of at most
+       24 flops, and keeps the tree builder's subtree, so the spread of the
+       banks' registers is no longer held within the lead window.
+     - Kept behind the gate. The gate's buffer is tuned to the group's mean,
+       and the spread measured on the trial layouts was 13.7 to 13.9 ps.
+     - The clock report's lead ranges on the trials and the release (runs
+       031 and 032).
+   * - T2
+     - medium
+     - Hold from the update buffer's gated registers into the write register,
+       now gated too and one multiplexer shorter.
+     - Repaired after routing with the flow's margins. It cost about 1,070
+       hold buffers on the trial, whose power is counted in the saving.
+     - The hold buffers by class and the power check on the trials (run
+       031).
+
+No fault was found in these cases: scan shift and capture through the new
+gates; hold on the new gate levels; each reset alone in mid-traffic with an
+access in the first cycle after it, and the sweep's first and last write,
+which writes zero from the gated write register; frame errors, HOLD, the
+dump pass and the overlap rows; a write that waits a cycle, which the pins
+cannot cause (the review made one in a unit bench of the scheduler that is
+not part of the project, so no project run covers this case); a commit on the
+first and last beat of a frame against the gain table's gate and its
+qualified crossing; write requests in every cycle of a row; the ECO's feeder
+removal with the gate in between; and the area at the floorplan (9,156 um2).
