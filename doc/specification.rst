@@ -769,9 +769,11 @@ to the mean arrival, and a clock gate above some of them gets a tuned buffer
 of its own, so that each SRAM's registers arrive within about 14 ps of each
 other at SS. After routing, the ECO stage sizes these leaves for their group's mean
 and each SRAM's own clock buffer for a lead on the middle of its registers'
-range, on extracted wires. It aims at 27 ps, because the hand-off
-parasitics, on which the clock report judges the window, put the leads 1 to
-4 ps above the ECO's own extraction.
+range, on extracted wires. It aims at 29.5 ps, because through the SRAM
+clock gate the hand-off parasitics, on which the clock report judges the
+window, put the leads 3.5 ps below to 2.4 ps above the ECO's own
+extraction. A new size is judged on the wires before its net is routed
+again, so the sizing repeats on the repaired wires until no size changes.
 
 The flow holds the tree 5% under each target at SS, at most 332 ps of
 insertion and 76 ps of skew. The figures are taken at the nominal supply and
@@ -783,9 +785,10 @@ the targets here could miss them in the chip. The release run of release
 1.2 keeps 7% on insertion and 17% on skew.
 
 Hold is repaired after detailed routing, on extracted wires at the SS and FF
-corners, to 6 ps beyond the 8 ps uncertainty. Flat timing of abutted copies
-and the chip's own clock arrivals move a block's hold by a few picoseconds,
-and the 6 ps cover that without buffers at the chip level.
+corners, to 7 ps beyond the 8 ps uncertainty, and 8 ps more at the SRAM
+clock pins. Flat timing of abutted copies and the chip's own clock arrivals
+move a block's hold by a few picoseconds, and the 7 ps cover that without
+buffers at the chip level.
 
 Scan is full and muxed. Chains 0 to 6 hold the `clk` flops and chain 7 the
 `pclk` flops, with no lockup latch. Chains 0 to 6 hold 2,209 flops each
