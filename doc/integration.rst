@@ -5,7 +5,7 @@ LAMBARENE-ECP is delivered as a hard macro for ASAP7 that you array sixteen
 times, four copies a row in four rows, abutted east to west, with a routing
 channel between the rows. This page says what the chip must provide around
 each copy and how to time it. Ports and registers are in the interface guide.
-The figures come from the release run of release 1.4 (run 029), at 1.0 GHz,
+The figures come from the release run of release 1.5 (run 032), at 1.0 GHz,
 unless a table or section says otherwise; section Grades says what differs
 at the 1.2 GHz grade.
 
@@ -137,7 +137,7 @@ The port budgets count from the mean clock arrival at the block's
 registers. The hand-off constraints hold them as plain numbers, already
 shifted by the arrival that the routed tree gives at each corner:
 
-.. list-table:: Mean register clock arrival from the clock pin, release run (sign-off figures)
+.. list-table:: Mean register clock arrival from the clock pin, release run (as the hand-off constraints hold it)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -146,13 +146,13 @@ shifted by the arrival that the routed tree gives at each corner:
      - TT
      - FF
    * - `clk`
-     - 282.4 ps
-     - 219.8 ps
-     - 186.7 ps
+     - 301.9 ps
+     - 233.2 ps
+     - 196.8 ps
    * - `pclk`
-     - 122.9 ps
-     - 94.0 ps
-     - 78.7 ps
+     - 131.7 ps
+     - 100.1 ps
+     - 83.2 ps
 
 Each hand-off SDC states in its header the arrival that it was built from,
 measured in OpenSTA on the views' SPEF, and the register that the sign-off
@@ -247,11 +247,11 @@ not covered by the block's sign-off.
      - Drop
      - Worst point
    * - VDD
-     - 0.640% (4.5 mV)
-     - A clock buffer west of the band, x = 81.0 um, y = 94.8 um
+     - 0.691% (4.8 mV)
+     - A clock buffer in the band between the bank rows, x = 153.1 um, y = 105.6 um
    * - VSS
-     - 0.712% (5.0 mV)
-     - Bank 4's clock feeder between banks 4 and 5, x = 173.8 um, y = 179.8 um
+     - 0.687% (4.8 mV)
+     - A hold buffer in the band between the bank rows, x = 153.1 um, y = 136.1 um
 
 M7 runs north to south on a 64 nm pitch, with tracks at x = 0.016 + 0.064n
 um, 4,752 across a copy. The kit's M6 to M7 power via for a 0.288 um wire
@@ -333,17 +333,18 @@ next section explains.
 Revisions
 ~~~~~~~~~
 
-Release 1.4 carries revision C: the statistics hold (the HOLD register at
-0x024 of the interface guide) is an ordinary register of the APB register
-file, synthesized, placed and routed with the rest of the block. Its
-function is that of revision B, the metal-only ECO of release 1.3, and
+Releases 1.4 and 1.5 carry revision C: the statistics hold (the HOLD
+register at 0x024 of the interface guide) is an ordinary register of the APB
+register file, synthesized, placed and routed with the rest of the block.
+Its function is that of revision B, the metal-only ECO of release 1.3, and
 software tells both from revision A by an access to 0x024, which revision A
-answers with `pslverr`. Revision C is a new layout: its GDS, netlist, SPEF
-and models are its own and replace those of 1.3, whose views belong to
-revisions A and B (release 1.3, commit fdadd31). The outline, the pins and
-their order, the supply pins and the grid are those of 1.3.
+answers with `pslverr`. Release 1.5 adds the SRAM clock gates and two
+register groups behind gates of their own, with the same function and the
+same cycles at the ports. Each release is a new layout: its GDS, netlist,
+SPEF and models are its own and replace the earlier ones. The outline, the
+pins and their order, the supply pins and the grid are those of 1.3.
 
-The layout holds 60 spare groups on `clk` and one of four flops on `pclk`
+The layout holds 59 spare groups on `clk` and one of four flops on `pclk`
 (specification, Spare cells), all unused and tied, for the next metal-only
 change. Each spare flop is on a scan chain, so the scan chain lengths count
 them.
@@ -375,15 +376,15 @@ into `build/views/` and the grade's into `build/g12/views/`:
 
 The Liberty models hold timing arcs, which do not depend on the period or on
 the port budgets. The boundary check, run at each grade with the grade's
-constraints against the same models, found every time within 0.6 ps at
-both grades (run 029), so one set serves both. Time the chip at the
+constraints against the same models, found every time within 0.7 ps at
+both grades (run 032), so one set serves both. Time the chip at the
 grade with the grade's constraints and the same models.
 
-At the grade the functional setup slack is +48.9 ps at SS (+136.4 ps at
+At the grade the functional setup slack is +40.1 ps at SS (+131.1 ps at
 1.0 GHz); hold, the shift mode, the clock tree and the SRAM leads are those
-of the one layout. The power at TT rises to 87.2 mW (77.3 mW at 1.0 GHz), an
-estimate as below, and the static drop with it to 0.767% on VDD and 0.853%
-on VSS, inside the block's 1.25% (run 029).
+of the one layout. The power at TT rises to 61.2 mW (55.6 mW at 1.0 GHz), an
+estimate as below, and the static drop with it to 0.828% on VDD and 0.823%
+on VSS, inside the block's 1.25% (run 032).
 
 Scan shift across an abutment
 -----------------------------
@@ -422,9 +423,9 @@ models of run 024 that made the worst hold at SS 316.9 ps instead of
 20.4 ps.
 
 The figures below come from the shift models of release 1.2 (run 024) and
-were not measured again on releases 1.3 and 1.4 (revision C is a new
-layout, and its boundary check is in run 029; this measurement was not
-repeated on its models). A netlist
+were not measured again on releases 1.3 to 1.5 (each is a new layout, whose
+boundary check is in its release run; this measurement was not repeated on
+their models). A netlist
 `abut.v` instantiated the block twice, as `u_west` and `u_east`, with shared
 `clk`, `pclk` and `scan_en`, and `u_west/scan_out[j]` joined to
 `u_east/scan_in[j]`. OpenSTA timed it on the shift model of each corner, with
@@ -512,29 +513,29 @@ copies with equal arrivals (`make pair-timing`):
      - Setup, FF
      - Hold, FF
    * - Halo, west copy to east, functional
-     - +562.7 ps
-     - +198.0 ps
-     - +757.6 ps
-     - +94.5 ps
+     - +578.6 ps
+     - +207.1 ps
+     - +762.4 ps
+     - +99.2 ps
    * - Halo, east copy to west, functional
-     - +611.5 ps
-     - +185.7 ps
-     - +786.3 ps
-     - +80.5 ps
+     - +480.5 ps
+     - +250.1 ps
+     - +723.3 ps
+     - +115.6 ps
    * - Scan, west copy to east, functional constraints
-     - +518.2 ps
-     - +173.8 ps
-     - +707.4 ps
-     - +86.0 ps
+     - +478.8 ps
+     - +213.0 ps
+     - +691.6 ps
+     - +99.8 ps
    * - Halo and scan, scan shift
-     - +9,355 ps or more
-     - +173.8 ps or more
-     - +9,575 ps or more
-     - +80.5 ps or more
+     - +9,399 ps or more
+     - +207.1 ps or more
+     - +9,591 ps or more
+     - +99.2 ps or more
 
 The pair is timed with both copies' `clk` pins at the same arrival. A later
 arrival at the capturing copy eats its hold slack, so keep the skew between
-the `clk` pins of abutted copies well under the 80.5 ps of the worst halo
+the `clk` pins of abutted copies well under the 99.2 ps of the worst halo
 hold path at FF. At the grade the functional setup slacks are smaller by
 the shorter period (section Grades); hold does not change.
 
@@ -542,7 +543,7 @@ Hold inside the block is repaired to 7 ps beyond the 8 ps uncertainty, and
 to 8 ps more into the SRAMs, on the block's own extracted wires. Flat timing
 of the whole chip moves a block's hold by a few picoseconds, and those 7 ps
 are meant to cover that. In this release the sign-off parasitics leave every
-path at +9.8 ps or more at FF, at both grades.
+path at +9.5 ps or more at FF, at both grades.
 
 Known limits and open items
 ---------------------------
@@ -554,16 +555,18 @@ Known limits and open items
    * - Item
      - Status
    * - SRAM clock lead
-     - Every SRAM leads each of its input registers by 23.1 to 37.5 ps at
-       SS, inside the 20 to 40 ps window. Hold at every SRAM input is met
-       at FF by 9.8 ps or more in the sign-off timing.
+     - Every SRAM leads each of its input registers by 20.4 to 39.2 ps at
+       SS, through its clock gate and buffer, inside the 20 to 40 ps window.
+       Hold at every SRAM input is met at FF by 17.6 ps or more in the
+       clock report, and every path by 9.5 ps or more in the sign-off
+       timing.
    * - Starting utilization
-     - 56.8% of the L at the floorplan against 53% without the spares
-       (56.76%, as in release 1.3), and 56.9% with them (open); the outline
-       is the frozen one that your array is planned on.
+     - 56.7% of the L at the floorplan against 53% without the spares
+       (9,156 um2 of cells), and 56.8% with them (open); the outline is the
+       frozen one that your array is planned on.
    * - Global routing
-     - Four gcell edges one track over the capacity left after the
-       pin-access reserve before detailed routing, each with free tracks;
+     - 53 gcell edges over the capacity left after the pin-access reserve
+       before detailed routing, by 53 tracks, each with free tracks;
        detailed routing ends with no violation.
    * - Liberty models
      - One model per mode and corner. Figures that rest on the SRAM views

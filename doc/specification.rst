@@ -766,8 +766,10 @@ feeders, so that the SRAM pin, measured through the gate and the buffer,
 leads its registers. The registers that feed the SRAMs (the banks' shared address and write-data
 registers, and each line buffer's own) have leaves of their own, each tuned
 to the mean arrival, and a clock gate above some of them gets a tuned buffer
-of its own, so that each SRAM's registers arrive within about 14 ps of each
-other at SS. After routing, the ECO stage sizes these leaves for their group's mean
+of its own, so that each SRAM's registers arrive within about 14 to 15 ps of each
+other at SS. The banks' write register, behind a gate of its own from
+release 1.5, keeps the subtree that the tree builder gives it under that
+gate, whose buffer is tuned to the group's mean. After routing, the ECO stage sizes these leaves for their group's mean
 and each SRAM's own clock buffer for a lead on the middle of its registers'
 range, on extracted wires. It aims at 29.5 ps, because through the SRAM
 clock gate the hand-off parasitics, on which the clock report judges the
@@ -925,12 +927,13 @@ The overlap statistics (design review R14) came after the outline froze, and
 the outline was kept, because the chip's array is planned on it. Release 1.0
 started at 59.6% of the L. Release 1.1 removes state that was held twice (the
 lanes' copies of the gains and tau, the update buffer's delay registers and
-the packer's copy of its head word) and sets the event FIFO to 16 words. The
-netlist with scan flops now has 9,209 um2 of standard cells, so the floorplan
-starts at (9,209 + 25,456) / 61,076 = 56.8% of the L instead of 53%. This
-miss is listed as open.
+the packer's copy of its head word) and sets the event FIFO to 16 words.
+Release 1.5's clock gates replace enable multiplexers, and its netlist with
+scan flops has 9,156 um2 of standard cells, so the floorplan starts at
+(9,156 + 25,456) / 61,076 = 56.7% of the L instead of 53%. This miss is
+listed as open.
 
-Reaching 53% needs at most 6,914 um2 of standard cells, 2,295 um2 less. The
+Reaching 53% needs at most 6,914 um2 of standard cells, 2,242 um2 less. The
 overlap statistics take about 3,100 um2 with scan flops (6,529 flops and
 their read multiplexers in `overlap_store`, by a synthesis that keeps the
 hierarchy), and their update lanes another 580 um2. Keeping them in spare
@@ -1091,38 +1094,50 @@ line buffer 1 mW, on top of what the SRAM's Liberty view states.
 The sign-off power runs the workload on the routed netlist at the typical
 corner, with the extracted wires and the activity of every pin. Earlier
 editions of this page gave about 50 mW for the block, a figure that was never
-set against a measured one. Release 1.4 measured (run 029):
+set against a measured one. Release 1.5 measured (run 032), with release
+1.4's figures (run 029) beside them:
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 15 15 15 15
 
    * - Power at TT, workload
-     - 1.0 GHz
-     - 1.2 GHz grade
+     - 1.0 GHz, 1.5
+     - 1.0 GHz, 1.4
+     - Grade, 1.5
+     - Grade, 1.4
    * - Block total (estimate)
+     - 55.6 mW
      - 77.3 mW
+     - 61.2 mW
      - 87.2 mW
-   * - SRAMs (estimate): their Liberty energy per clock edge, and 3 mW per
+   * - SRAMs (estimate): the views' energy on clocked edges, and 3 mW per
        bank and 1 mW per line buffer
+     - 35.5 mW (9.5 and 26.0)
      - 54.6 mW (28.6 and 26.0)
+     - 37.1 mW (11.1 and 26.0)
      - 60.1 mW (34.1 and 26.0)
    * - Standard cells: the total less the SRAMs
+     - 20.1 mW
      - 22.7 mW
+     - 24.1 mW
      - 27.2 mW
    * - of which clock network, sequential, combinational
+     - 6.4, 7.3, 6.4 mW
      - 7.4, 8.7, 6.6 mW
+     - 7.7, 8.7, 7.7 mW
      - 8.9, 10.4, 7.9 mW
-   * - Internal, switching, leakage (cells and SRAM Liberty)
+   * - Internal, switching, leakage (cells and SRAM views)
+     - 19.9, 8.2, 1.5 mW
      - 40.8, 9.0, 1.5 mW
+     - 23.8, 9.9, 1.5 mW
      - 48.9, 10.8, 1.5 mW
 
-Release 1.5 aims to bring the standard cells' share, which rests on no
-SRAM view, to 21.0 mW or less at 1.0 GHz and 25.0 mW or less at the grade,
-at TT on the workload. The SRAM clock gates leave the SRAMs' fixed 26.0 mW
-as it is and cut the views' own energy by the duty of their accesses, to
-about 9.5 mW at 1.0 GHz and 11 mW at the grade, which would put the totals
-near 56.5 mW and 62 mW. Those SRAM figures and totals are estimates on the
+The aims for the standard cells' share, which rests on no SRAM view, are
+21.0 mW or less at 1.0 GHz and 25.0 mW or less at the grade, at TT on the
+workload, and release 1.5 meets both. The SRAM clock gates leave the SRAMs'
+fixed 26.0 mW as it is and cut the views' own energy by the duty of their
+accesses. Those SRAM figures and totals are estimates on the
 abstract view, whose energy per edge a compiled SRAM with its enable low
 does not draw, so the gates are judged by their cost to the standard cells
 alone.

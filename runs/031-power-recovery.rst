@@ -202,10 +202,35 @@ floorplan check measures every register's reach on the final layout.
 Placement at the grade
 ----------------------
 
-Trial 3's placed database, timed with the grade's constraints and ideal
-clocks (`make path-classes PATH_STAGE=place PATH_SLACK_LIMIT=0`), has no
-endpoint under 0 ps: the worst setup slack is +1.8 ps, inside the 5% of
-the period (41.7 ps) that placement aims at.
+Release 1.4's placement left one path of update lane 3, `residual_1[0]` to
+`square[12]`, at -50.8 ps with the grade's constraints and ideal clocks. On
+1.4's placed database the two registers stand 42.1 um apart, west of bank 4
+and in the channel between banks 4 and 5, and the path runs 87.6 um, with
+184.3 ps of wire delay against 14.1 ps on the best wires. Three weak cells
+drive long nets round the bank's corner: an INVx1 over 39.2 um (64.3 ps),
+an FAx1 over 36.6 um (100.7 ps, 208.2 ps of slew) and an AO331x1 over
+36.7 um. Global placement stops at its default 10% overflow, where the
+whole squarer lay in one row over the west half of bank 4, and the resizer
+sized it there on nets under 2 um. Detailed placement then moved the cells
+off the macro to the nearest free rows, up to 17.6 um west, 18 um south and
+15 um east, and nothing at placement sized those nets again. 687 cells lay
+over a macro or within 2 um of one when the resizer ran, and every cell that
+detailed placement moved more than 10 um came from them.
+
+The path is one draw of that. Eight seeds of the placer at 10% overflow gave
+-50.8 to +0.4 ps (mean -14.1 ps), only one of them under the 41.7 ps
+(5% of the period) aimed at. Stopping global placement at 1% overflow
+(`GLOBAL_PLACEMENT_ARGS = -overflow 0.01`) left 135 cells over the macros
+and gave -4.6 ps or better on all eight seeds, +3.9 ps on the flow's own
+draw. On that draw, though, the routed setup slack at the grade after the
+ECO fell from +40.1 to +14.0 ps, and over five seeds the global route's
+slack fell by 8 ps on average, so the setting was not taken.
+
+Trial 3's placed database, timed the same way (`make path-classes
+PATH_STAGE=place PATH_SLACK_LIMIT=0`), has no endpoint under 0 ps: the worst
+setup slack is +1.8 ps, inside the 41.7 ps. The release keeps the placer's
+default, so this figure is a property of the release's draw rather than a
+fix.
 
 Hold buffers
 ------------
