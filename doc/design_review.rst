@@ -593,7 +593,8 @@ T2. The cases that showed no fault are listed after the table.
        24 flops, and keeps the tree builder's subtree, so the spread of the
        banks' registers is no longer held within the lead window.
      - Kept behind the gate. The gate's buffer is tuned to the group's mean,
-       and the spread measured on the trial layouts was 13.7 to 13.9 ps.
+       and the banks' 305 registers spread by 13.9 to 14.0 ps on the release
+       layout, inside the window with every lead at 20.4 ps or more.
      - The clock report's lead ranges on the trials and the release (runs
        031 and 032).
    * - T2
