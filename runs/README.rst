@@ -250,3 +250,27 @@ unless the record says otherwise; before the clock tree they use ideal clocks.
      - 4 tracks over the adjusted capacity, all with free tracks
      - 0
      - SIGNOFF PASS, 28 and 28 passed; every project check passed at both grades; starting utilization open; 44,463 cells
+   * - `030-power-breakdown`
+     - power of release 1.4 by unit, class, cell role and SRAM, at both grades
+     - (run 029)
+     -
+     -
+     -
+     -
+     - standard cells 22.69 and 27.16 mW; SRAM views 28.61 and 34.05 mW; banks accessed on 18.6% of cycles, line buffers 69.7%
+   * - `031-power-recovery`
+     - five trial layouts to the final database, power by the command at both grades
+     - +33.8 at the grade (ECO, trial 3)
+     - 0
+     - +9.8 (ECO)
+     - see record
+     - (not drawn)
+     - standard cells 20.16 and 24.12 mW with the SRAM, gain-table and write-register gates; 9,156 um2 at the floorplan
+   * - `032-release-1.5`
+     - `make signoff` from a clean checkout, one database at 1.0 GHz and at the grade, release bars of both, six further DRC draws, rebuild of release 1.4
+     - +131.1 at 1.0 GHz, +40.1 at the grade
+     - 0
+     - +9.5
+     - 53 tracks over the adjusted capacity, all with free tracks
+     - 0
+     - SIGNOFF PASS, 28 and 28 passed; every project check passed at both grades; starting utilization open; 44,613 cells; standard cells 20.15 and 24.11 mW
