@@ -259,7 +259,10 @@ A dump pass sends each statistics word of own rows 0 to 127 when it writes the
 word back, as two beats on consecutive cycles. Word w of a row holds columns
 8w to 8w+7. In beat h of the word (h = 0 first), `cnt_tdata[8i+7:8i]` is the
 count of column 8w+4h+i. A count map is 4,096 beats, and `cnt_tlast` is set
-on its last beat only.
+on its last beat only. The two beats of a word leave within 20 cycles after
+the edge that captures the beat completing the last window of the word
+(specification, Decision order), or after the error cycle in a frame that
+ends at an error.
 
 The words leave row by row, in write-back order: words 1 to 15 of a row, then
 its word 0. In a map that no error interrupts, beats 32r+2w-2 and 32r+2w-1
@@ -284,9 +287,8 @@ Registers
 
 The APB4 slave has no wait states: `pready` is high while the slave is out of
 reset. It is low from the second `pclk` edge at which `presetn` is low until
-the shadow registers leave their reset, two `pclk` cycles after the
-synchronized reset ends. `paddr[1:0]`
-is ignored. A byte lane is written only where its `pstrb` bit is set. Reads
+the shadow registers leave their reset, and is high again from the fifth
+`pclk` edge at which `presetn` is high. `paddr[1:0]` is ignored. A byte lane is written only where its `pstrb` bit is set. Reads
 of write-only bits and of reserved bits return 0.
 
 .. list-table::
@@ -346,7 +348,8 @@ of write-only bits and of reserved bits return 0.
      - [7:0] gain of column c (c = 0 to 127), unsigned 1.7
 
 CORE_READY is high once the core is out of reset and has cleared its banks.
-CONFIGURED is high once the first commit after `rst_n` has been applied.
+CONFIGURED is high once the first commit after `rst_n` has been applied, and
+rises within 5 `pclk` cycles after the frame start that applies it.
 
 A transfer ends with `pslverr` and has no effect in these cases:
 
@@ -430,7 +433,9 @@ Requests that meet
        has been applied, and drives the reserved halo code.
        The APB side cancels a pending commit once it sees CORE_READY fall, and
        ends each COMMIT write with `pslverr` until CORE_READY is high again.
-       Shadow registers keep their values.
+       Shadow registers keep their values. Sticky STATUS bits keep their
+       values, and a status event less than 4 `pclk` plus 4 `clk` cycles
+       before the reset may be lost.
    * - `presetn` alone
      - The APB side returns to its reset state: shadow registers at their reset
        values, sticky status cleared, no commit pending. The commit request

@@ -267,9 +267,11 @@ at a time, about 12 cycles after the word's last window is completed, and
 column 0 only after the rest of the row. If the next frame starts within 48
 cycles after an error in frame row 2 or 3, each word that its frame row 0
 reads may come from before or after the old frame's update of that word: the
-outcome is free, word by word. Only frame row 0 can meet this, and only after
-a frame error. The reference model can give such a frame either the words
-from before or those from after the update. The write-backs of own row 0 are
+outcome is free, word by word. Column 0 counts as a word of its own here.
+Only the correction read of frame row 0 can meet this, and only after a frame
+error. The frame's own update of the top set starts from the words as the old
+frame left them. The reference model gives the correction of such a frame row
+0 either the words from before or those from after the update. The write-backs of own row 0 are
 complete before the next frame's row 1 reads them. A frame that ends at an
 error writes word 0 of its last own row back with its decided columns and
 column 0 as it was read.
