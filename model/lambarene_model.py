@@ -983,9 +983,13 @@ class System:
         elif commit is not None and commit.state == "pending":
             raise ModelError(f"COMMIT write completing at {commit.low}..{commit.high} overlaps rst_n at {start}")
 
+    # Ignore every beat until the first commit has been applied
     def loose_beat(self, index, beat):
         copy = self.copies[index]
-        certain = copy.configured and beat.context == "after_frame"
+        if not copy.configured:
+            copy.coverage.add("ignored_loose_beats")
+            return
+        certain = beat.context == "after_frame"
         copy.status[STATUS_FRAME_ERROR].add(beat.cycle + STRAY_SEEN[0], beat.cycle + STRAY_SEEN[1], 1, certain)
         if certain:
             copy.coverage.add("stray_beats")
@@ -1031,8 +1035,6 @@ class System:
                                      f"window of the COMMIT write completing at {commit.low}..{commit.high}")
             if not copy.configured or clearing:
                 copy.coverage.add("ignored_frames")
-                if attempt.kind not in ("complete", "killed"):
-                    copy.status[STATUS_FRAME_ERROR].add(attempt.start, attempt.end_cycle + TRAILER_SEEN[1], 1, False)
                 continue
             settings = copy.working.copy()
             codes, residuals, flags = copy.correct(attempt, settings, self.top_race_words(copy, attempt))

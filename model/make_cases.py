@@ -2238,6 +2238,120 @@ def build_hold():
     return builder
 
 
+# Every beat before the frame start that applies the first commit after rst_n is ignored and sets nothing,
+# also once the core has seen the COMMIT request. Each group of such beats is followed by a STATUS read
+# that checks FRAME_ERROR clear.
+def build_beats_before_commit():
+    rng = random.Random(2727)
+    sensor = Sensor(rng)
+    builder = CaseBuilder("beats_before_commit")
+    stray_cycles = []
+
+    def stray(count, at=None):
+        builder.idle_until(builder.cycle if at is None else at)
+        for _ in range(count):
+            stray_cycles.append(builder.cycle)
+            builder.beat(0, 0, rng.randint(0, 1), rng.getrandbits(48))
+        return stray_cycles[-1]
+
+    # Start a command on the pclk edge at or after a cycle, so that it ends exactly two edges later
+    def on_edge(cycle):
+        return 1 + PCLK_RATIO * math.ceil((max(cycle, builder.apb_cursor) - 1) / PCLK_RATIO)
+
+    # Reset and wait for CORE_READY alone
+    builder.reset(92)
+    builder.poll(100, ADDR_STATUS, 0xFFFFFFFF, STATUS_CORE_READY, note="STATUS reads CORE_READY alone")
+    builder.write(builder.apb_cursor, ADDR_STATUS, 0xF00, note="STATUS W1C with nothing set")
+
+    # Send three beats before the COMMIT write
+    last = stray(3, builder.apb_cursor + 10)
+    builder.read(last + 60, ADDR_STATUS, mask=0xFFFFFFFF, expect=STATUS_CORE_READY, note="beats before COMMIT")
+
+    # Send three beats captured at the 2nd, 3rd and 4th clk edges after the pclk edge that ends the COMMIT
+    # write. A frame start at the 4th edge would take the commit, so the core knows of the request by then.
+    commit = builder.commit(on_edge(builder.apb_cursor), note="COMMIT before any frame start")
+    commit_end = pclk_edge_at_or_after(commit.at) + 2 * PCLK_RATIO
+    stray(3, math.floor(commit_end) + 1)
+    after_commit = builder.read(math.floor(commit_end) + 12 * PCLK_RATIO, ADDR_STATUS, mask=0xFFFFFFFF,
+                                expect=STATUS_CORE_READY | STATUS_COMMIT_PENDING, note="beats after COMMIT")
+
+    # Cancel the commit with rst_n, and send beats during the clearing sweep
+    builder.idle_until(builder.apb_cursor + 20)
+    builder.reset(24)
+    rise = builder.cycle
+    stray(3, rise + 40)
+    stray(2, rise + 150)
+    builder.poll(rise + 20, ADDR_STATUS, STATUS_CORE_READY, STATUS_CORE_READY, note="CORE_READY")
+    builder.read(builder.apb_cursor, ADDR_STATUS, mask=0xFFFFFFFF, expect=STATUS_CORE_READY,
+                 note="beats in the clearing sweep")
+    builder.idle_until(builder.apb_cursor + 20)
+
+    # Ignore a whole frame, then send beats after it, before and after the COMMIT write
+    ignored = builder.frame(sensor.dark_codes(), random_halo(rng), random_halo(rng),
+                            gaps=random_row_gaps(rng))
+    last = stray(4, ignored.end + 1)
+    builder.read(max(last + 60, builder.apb_cursor), ADDR_STATUS, mask=0xFFFFFFFF, expect=STATUS_CORE_READY,
+                 note="beats after an ignored frame")
+    builder.commit(on_edge(builder.apb_cursor), note="COMMIT after an ignored frame")
+    stray(5, builder.apb_cursor)
+    builder.idle(20)
+    last = stray(3)
+    builder.read(last + 60, ADDR_STATUS, mask=0xFFFFFFFF, expect=STATUS_CORE_READY | STATUS_COMMIT_PENDING,
+                 note="beats after an ignored frame and COMMIT")
+
+    # Cancel that commit too, and set up a learn frame
+    builder.idle_until(builder.apb_cursor + 20)
+    builder.reset(24)
+    rise = builder.cycle
+    builder.poll(rise + 20, ADDR_STATUS, STATUS_CORE_READY, STATUS_CORE_READY, note="CORE_READY")
+    builder.read(builder.apb_cursor, ADDR_STATUS, mask=0xFFFFFFFF, expect=STATUS_CORE_READY,
+                 note="commit cancelled by rst_n")
+    builder.configure(builder.apb_cursor, tau=0x10, k=3, frames=1, learn=1)
+
+    # Cut a frame with a gap and write COMMIT in the middle of the beats that follow the gap
+    stray(2, builder.apb_cursor + 20)
+    cut = builder.frame(sensor.dark_codes(), random_halo(rng), random_halo(rng),
+                        fault={"kind": "gap", "row": 3, "beat": 9, "after": 12 * BEATS})
+    builder.commit(on_edge(cut.error_cycle + 150), note="COMMIT in the tail of an ignored frame")
+    last = stray(3, cut.end + 30)
+    builder.read(last + 60, ADDR_STATUS, mask=0xFFFFFFFF, expect=STATUS_CORE_READY | STATUS_COMMIT_PENDING,
+                 note="tail of an ignored frame after COMMIT")
+
+    # Apply the commit at the next frame start, and set FRAME_ERROR with beats after that frame
+    builder.idle_until(builder.apb_cursor + 20)
+    applied = builder.frame(sensor.preset_codes(), random_halo(rng), random_halo(rng))
+    builder.read(applied.edge + 100, ADDR_STATUS, mask=0xFFFFFFFF, expect=STATUS_CORE_READY | STATUS_CONFIGURED,
+                 note="CONFIGURED at the frame start")
+    last = stray(3, applied.end + 20)
+    builder.read(max(last + 60, applied.end + 150), ADDR_STATUS, mask=0xFFFFFFFF,
+                 expect=STATUS_CORE_READY | STATUS_CONFIGURED | STATUS_FRAME_ERROR, note="beats after the frame")
+    builder.write(builder.apb_cursor, ADDR_STATUS, STATUS_FRAME_ERROR, note="clear FRAME_ERROR")
+    builder.read(builder.apb_cursor, ADDR_STATUS, mask=0xFFFFFFFF, expect=STATUS_CORE_READY | STATUS_CONFIGURED,
+                 note="FRAME_ERROR cleared")
+
+    # Check the plan against the model: the first COMMIT ends where the beats were placed, every read
+    # checks FRAME_ERROR, and only the last frame is processed
+    def check(system):
+        copy = system.copies[0]
+        if commit.end != (commit_end, commit_end):
+            raise ModelError(f"{builder.name}: the first COMMIT ends at {commit.end}, the beats expect {commit_end}")
+        if after_commit.start != (commit_end + 12 * PCLK_RATIO,) * 2:
+            raise ModelError(f"{builder.name}: the read after the COMMIT starts at {after_commit.start}")
+        for command in builder.commands:
+            if command.op == OP_READ and not command.exp_mask & STATUS_FRAME_ERROR:
+                raise ModelError(f"{builder.name}: the read at {command.at} ({command.note}) skips FRAME_ERROR")
+        if [attempt.start for attempt, _ in copy.frames] != [applied.start]:
+            raise ModelError(f"{builder.name}: the core processes other frames than the last")
+        ignored_beats = copy.coverage.counters.get("ignored_loose_beats", 0)
+        tail = cut.end - cut.error_cycle
+        if ignored_beats != len(stray_cycles) - 3 + tail:
+            raise ModelError(f"{builder.name}: {ignored_beats} beats ignored before the first commit")
+        print(f"  beats before the first commit: {ignored_beats} ignored, {tail} of them after a gap; "
+              f"the first COMMIT ends at {commit_end}", flush=True)
+    builder.checks.append(check)
+    return builder
+
+
 RUNS = [
     ("workload", build_workload),
     ("backpressure", build_backpressure),
@@ -2254,10 +2368,11 @@ RUNS = [
     ("pair", build_pair),
     ("event_burst", build_event_burst),
     ("hold", build_hold),
+    ("beats_before_commit", build_beats_before_commit),
 ]
 
 # Runs of the sign-off's extra bench, which the index and the top bench's cycle budget leave out
-EXTRA_RUNS = ("event_burst", "hold")
+EXTRA_RUNS = ("event_burst", "hold", "beats_before_commit")
 
 
 def make_run(name, build):
@@ -2309,9 +2424,9 @@ hand and described in ``checks/README.rst``.
 and the bench takes either in each part.
 
 The table lists the twelve runs of the top-level bench and the ``pair`` run.
-The sign-off's bench takes twelve runs at most, so ``event_burst`` and
-``hold`` are extra bench runs of its configuration and are left out of the
-table.
+The sign-off's bench takes twelve runs at most, so ``event_burst``, ``hold``
+and ``beats_before_commit`` are extra bench runs of its configuration and are
+left out of the table.
 
 """
 

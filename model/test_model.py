@@ -7,8 +7,9 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from lambarene_model import (  # noqa: E402
-    ADDR_CONTROL, ADDR_HOLD, BEATS, COLUMNS, FRAME_BEATS, FRAME_ROWS, OP_READ, OP_WRITE, RESERVED_HALO,
-    STATUS_HALO_ERROR, ApbCommand, Attempt, BitTimeline, Copy, FifoWord, ModelError, Settings, Stimulus, System,
+    ADDR_COMMIT, ADDR_CONTROL, ADDR_HOLD, ADDR_STATUS, BEATS, COLUMNS, FRAME_BEATS, FRAME_ROWS, OP_READ, OP_WRITE,
+    RESERVED_HALO, STATUS_COMMIT_PENDING, STATUS_CONFIGURED, STATUS_CORE_READY, STATUS_FRAME_ERROR, STATUS_HALO_ERROR,
+    ApbCommand, Attempt, BitTimeline, Copy, FifoWord, ModelError, Settings, Stimulus, System,
     correct, count_word, event_word, halo_decode, halo_encode, halo_is_reserved, is_candidate, parse_stream,
     pclk_edge_at_or_after, pclk_edge_at_or_before, register_kind, simulate_fifo, trailer_word, update_offset,
     update_variance,
@@ -545,6 +546,40 @@ def test_stream_errors():
     attempts, loose = parse_stream(stream(frame_marks(FRAME_ROWS) + [(1, 0, 0)]))
     assert attempts[0].kind == "complete"
     assert [beat.context for beat in loose] == ["after_frame"]
+
+
+def append_beats(stimulus, beats, until=None):
+    if until is not None:
+        while len(stimulus) < until:
+            stimulus.append()
+    for valid, first, last in beats:
+        stimulus.append(valid=valid, first=first, last=last)
+
+
+def test_beats_before_the_first_commit_set_nothing():
+    stimulus = Stimulus()
+    for _ in range(4):
+        stimulus.append(rst_n=0)
+
+    # Beats in the clearing sweep, an ignored frame cut by a gap with its tail, and a stray beat
+    append_beats(stimulus, [(1, 0, 0)] * 3, until=100)
+    append_beats(stimulus, frame_marks(3, 40) + [(0, 0, 0)] + frame_marks(3)[41:90], until=400)
+    append_beats(stimulus, [(1, 0, 1)], until=600)
+
+    # Beats after the COMMIT write, before the frame start that applies it
+    append_beats(stimulus, [(1, 0, 0)] * 3, until=720)
+
+    # A frame that takes the commit, and a stray beat after it
+    append_beats(stimulus, frame_marks(FRAME_ROWS), until=900)
+    append_beats(stimulus, [(1, 0, 0)], until=900 + FRAME_BEATS + 20)
+    append_beats(stimulus, [(0, 0, 0)] * 300)
+    commands = [ApbCommand(650, OP_READ, ADDR_STATUS), ApbCommand(700, OP_WRITE, ADDR_COMMIT, wdata=1),
+                ApbCommand(800, OP_READ, ADDR_STATUS), ApbCommand(900 + FRAME_BEATS + 100, OP_READ, ADDR_STATUS)]
+    System([stimulus], commands).run()
+    assert all(command.exp_mask & STATUS_FRAME_ERROR for command in commands if command.op == OP_READ)
+    assert commands[0].exp_data == STATUS_CORE_READY
+    assert commands[2].exp_data == STATUS_CORE_READY | STATUS_COMMIT_PENDING
+    assert commands[3].exp_data == STATUS_CORE_READY | STATUS_CONFIGURED | STATUS_FRAME_ERROR
 
 
 # Event FIFO

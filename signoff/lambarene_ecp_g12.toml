@@ -43,6 +43,12 @@ top = "lambarene_ecp_tb"
 files = ["tb/lambarene_ecp_tb.sv"]
 plusargs = ["+test=hold"]
 
+# Beats before the first commit after rst_n
+[[extra_bench]]
+top = "lambarene_ecp_tb"
+files = ["tb/lambarene_ecp_tb.sv"]
+plusargs = ["+test=beats_before_commit"]
+
 # Scan flops are swapped in after the floorplan and stitched after global placement
 [[inserted]]
 hold = { scan_en = 0 }
