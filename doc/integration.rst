@@ -5,7 +5,7 @@ LAMBARENE-ECP is delivered as a hard macro for ASAP7 that you array sixteen
 times, four copies a row in four rows, abutted east to west, with a routing
 channel between the rows. This page says what the chip must provide around
 each copy and how to time it. Ports and registers are in the interface guide.
-The figures come from the release run of release 1.5 (run 032), at 1.0 GHz,
+The figures come from the release run of release 1.6 (run 033), at 1.0 GHz,
 unless a table or section says otherwise; section Grades says what differs
 at the 1.2 GHz grade.
 
@@ -146,13 +146,13 @@ shifted by the arrival that the routed tree gives at each corner:
      - TT
      - FF
    * - `clk`
-     - 301.9 ps
-     - 233.2 ps
-     - 196.8 ps
+     - 277.7 ps
+     - 216.5 ps
+     - 183.8 ps
    * - `pclk`
-     - 131.7 ps
-     - 100.1 ps
-     - 83.2 ps
+     - 126.6 ps
+     - 96.4 ps
+     - 80.2 ps
 
 Each hand-off SDC states in its header the arrival that it was built from,
 measured in OpenSTA on the views' SPEF, and the register that the sign-off
@@ -247,11 +247,11 @@ not covered by the block's sign-off.
      - Drop
      - Worst point
    * - VDD
-     - 0.691% (4.8 mV)
-     - A clock buffer in the band between the bank rows, x = 153.1 um, y = 105.6 um
+     - 0.702% (4.9 mV)
+     - A clock leaf buffer by the notch's inner corner, x = 79.8 um, y = 93.2 um
    * - VSS
-     - 0.687% (4.8 mV)
-     - A hold buffer in the band between the bank rows, x = 153.1 um, y = 136.1 um
+     - 0.608% (4.3 mV)
+     - A clock tree buffer in the band between the bank rows, x = 153.5 um, y = 122.0 um
 
 M7 runs north to south on a 64 nm pitch, with tracks at x = 0.016 + 0.064n
 um, 4,752 across a copy. The kit's M6 to M7 power via for a 0.288 um wire
@@ -333,14 +333,16 @@ next section explains.
 Revisions
 ~~~~~~~~~
 
-Releases 1.4 and 1.5 carry revision C: the statistics hold (the HOLD
+Releases 1.4 to 1.6 carry revision C: the statistics hold (the HOLD
 register at 0x024 of the interface guide) is an ordinary register of the APB
 register file, synthesized, placed and routed with the rest of the block.
 Its function is that of revision B, the metal-only ECO of release 1.3, and
 software tells both from revision A by an access to 0x024, which revision A
 answers with `pslverr`. Release 1.5 adds the SRAM clock gates and two
 register groups behind gates of their own, with the same function and the
-same cycles at the ports. Each release is a new layout: its GDS, netlist,
+same cycles at the ports. Release 1.6 stops a beat outside a frame from
+setting STATUS.FRAME_ERROR before the first commit after `rst_n` has been
+applied, as the interface guide states. Each release is a new layout: its GDS, netlist,
 SPEF and models are its own and replace the earlier ones. The outline, the
 pins and their order, the supply pins and the grid are those of 1.3.
 
@@ -376,15 +378,15 @@ into `build/views/` and the grade's into `build/g12/views/`:
 
 The Liberty models hold timing arcs, which do not depend on the period or on
 the port budgets. The boundary check, run at each grade with the grade's
-constraints against the same models, found every time within 0.7 ps at
-both grades (run 032), so one set serves both. Time the chip at the
+constraints against the same models, found every time within 0.8 ps at
+both grades (run 033), so one set serves both. Time the chip at the
 grade with the grade's constraints and the same models.
 
-At the grade the functional setup slack is +40.1 ps at SS (+131.1 ps at
+At the grade the functional setup slack is +28.1 ps at SS (+111.8 ps at
 1.0 GHz); hold, the shift mode, the clock tree and the SRAM leads are those
-of the one layout. The power at TT rises to 61.2 mW (55.6 mW at 1.0 GHz), an
-estimate as below, and the static drop with it to 0.828% on VDD and 0.823%
-on VSS, inside the block's 1.25% (run 032).
+of the one layout. The power at TT rises to 60.7 mW (55.2 mW at 1.0 GHz), an
+estimate as below, and the static drop with it to 0.841% on VDD and 0.728%
+on VSS, inside the block's 1.25% (run 033).
 
 Scan shift across an abutment
 -----------------------------
@@ -423,7 +425,7 @@ models of run 024 that made the worst hold at SS 316.9 ps instead of
 20.4 ps.
 
 The figures below come from the shift models of release 1.2 (run 024) and
-were not measured again on releases 1.3 to 1.5 (each is a new layout, whose
+were not measured again on releases 1.3 to 1.6 (each is a new layout, whose
 boundary check is in its release run; this measurement was not repeated on
 their models). A netlist
 `abut.v` instantiated the block twice, as `u_west` and `u_east`, with shared
@@ -513,29 +515,29 @@ copies with equal arrivals (`make pair-timing`):
      - Setup, FF
      - Hold, FF
    * - Halo, west copy to east, functional
-     - +578.6 ps
-     - +207.1 ps
-     - +762.4 ps
-     - +99.2 ps
+     - +631.0 ps
+     - +173.1 ps
+     - +793.1 ps
+     - +77.0 ps
    * - Halo, east copy to west, functional
-     - +480.5 ps
-     - +250.1 ps
-     - +723.3 ps
-     - +115.6 ps
+     - +569.4 ps
+     - +174.9 ps
+     - +762.4 ps
+     - +80.5 ps
    * - Scan, west copy to east, functional constraints
-     - +478.8 ps
-     - +213.0 ps
-     - +691.6 ps
-     - +99.8 ps
+     - +467.1 ps
+     - +188.9 ps
+     - +678.9 ps
+     - +85.4 ps
    * - Halo and scan, scan shift
-     - +9,399 ps or more
-     - +207.1 ps or more
-     - +9,591 ps or more
-     - +99.2 ps or more
+     - +9,381 ps or more
+     - +173.1 ps or more
+     - +9,572 ps or more
+     - +77.0 ps or more
 
 The pair is timed with both copies' `clk` pins at the same arrival. A later
 arrival at the capturing copy eats its hold slack, so keep the skew between
-the `clk` pins of abutted copies well under the 99.2 ps of the worst halo
+the `clk` pins of abutted copies well under the 77.0 ps of the worst halo
 hold path at FF. At the grade the functional setup slacks are smaller by
 the shorter period (section Grades); hold does not change.
 
@@ -543,7 +545,7 @@ Hold inside the block is repaired to 7 ps beyond the 8 ps uncertainty, and
 to 8 ps more into the SRAMs, on the block's own extracted wires. Flat timing
 of the whole chip moves a block's hold by a few picoseconds, and those 7 ps
 are meant to cover that. In this release the sign-off parasitics leave every
-path at +9.5 ps or more at FF, at both grades.
+path at +10.2 ps or more at FF, at both grades.
 
 Known limits and open items
 ---------------------------
@@ -555,18 +557,18 @@ Known limits and open items
    * - Item
      - Status
    * - SRAM clock lead
-     - Every SRAM leads each of its input registers by 20.4 to 39.2 ps at
+     - Every SRAM leads each of its input registers by 23.1 to 39.1 ps at
        SS, through its clock gate and buffer, inside the 20 to 40 ps window.
-       Hold at every SRAM input is met at FF by 17.6 ps or more in the
-       clock report, and every path by 9.5 ps or more in the sign-off
+       Hold at every SRAM input is met at FF by 17.1 ps or more in the
+       clock report, and every path by 10.2 ps or more in the sign-off
        timing.
    * - Starting utilization
-     - 56.7% of the L at the floorplan against 53% without the spares
-       (9,156 um2 of cells), and 56.8% with them (open); the outline is the
+     - 56.6% of the L at the floorplan against 53% without the spares
+       (9,142 um2 of cells), and 56.8% with them (open); the outline is the
        frozen one that your array is planned on.
    * - Global routing
-     - 53 gcell edges over the capacity left after the pin-access reserve
-       before detailed routing, by 53 tracks, each with free tracks;
+     - 3 gcell edges over the capacity left after the pin-access reserve
+       before detailed routing, by 3 tracks, each with free tracks;
        detailed routing ends with no violation.
    * - Liberty models
      - One model per mode and corner. Figures that rest on the SRAM views

@@ -930,12 +930,12 @@ the outline was kept, because the chip's array is planned on it. Release 1.0
 started at 59.6% of the L. Release 1.1 removes state that was held twice (the
 lanes' copies of the gains and tau, the update buffer's delay registers and
 the packer's copy of its head word) and sets the event FIFO to 16 words.
-Release 1.5's clock gates replace enable multiplexers, and its netlist with
-scan flops has 9,156 um2 of standard cells, so the floorplan starts at
-(9,156 + 25,456) / 61,076 = 56.7% of the L instead of 53%. This miss is
-listed as open.
+Release 1.5's clock gates replace enable multiplexers. Release 1.6's
+netlist with scan flops has 9,142 um2 of standard cells, so the floorplan
+starts at (9,142 + 25,456) / 61,076 = 56.6% of the L instead of 53%. This
+miss is listed as open.
 
-Reaching 53% needs at most 6,914 um2 of standard cells, 2,242 um2 less. The
+Reaching 53% needs at most 6,914 um2 of standard cells, 2,228 um2 less. The
 overlap statistics take about 3,100 um2 with scan flops (6,529 flops and
 their read multiplexers in `overlap_store`, by a synthesis that keeps the
 hierarchy), and their update lanes another 580 um2. Keeping them in spare
@@ -1096,48 +1096,48 @@ line buffer 1 mW, on top of what the SRAM's Liberty view states.
 The sign-off power runs the workload on the routed netlist at the typical
 corner, with the extracted wires and the activity of every pin. Earlier
 editions of this page gave about 50 mW for the block, a figure that was never
-set against a measured one. Release 1.5 measured (run 032), with release
-1.4's figures (run 029) beside them:
+set against a measured one. Release 1.6 measured (run 033), with release
+1.5's figures (run 032) beside them:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 15 15 15 15
 
    * - Power at TT, workload
+     - 1.0 GHz, 1.6
      - 1.0 GHz, 1.5
-     - 1.0 GHz, 1.4
+     - Grade, 1.6
      - Grade, 1.5
-     - Grade, 1.4
    * - Block total (estimate)
+     - 55.2 mW
      - 55.6 mW
-     - 77.3 mW
+     - 60.7 mW
      - 61.2 mW
-     - 87.2 mW
    * - SRAMs (estimate): the views' energy on clocked edges, and 3 mW per
        bank and 1 mW per line buffer
      - 35.5 mW (9.5 and 26.0)
-     - 54.6 mW (28.6 and 26.0)
+     - 35.5 mW (9.5 and 26.0)
      - 37.1 mW (11.1 and 26.0)
-     - 60.1 mW (34.1 and 26.0)
+     - 37.1 mW (11.1 and 26.0)
    * - Standard cells: the total less the SRAMs
+     - 19.7 mW
      - 20.1 mW
-     - 22.7 mW
+     - 23.6 mW
      - 24.1 mW
-     - 27.2 mW
    * - of which clock network, sequential, combinational
+     - 6.2, 7.3, 6.2 mW
      - 6.4, 7.3, 6.4 mW
-     - 7.4, 8.7, 6.6 mW
+     - 7.4, 8.7, 7.5 mW
      - 7.7, 8.7, 7.7 mW
-     - 8.9, 10.4, 7.9 mW
    * - Internal, switching, leakage (cells and SRAM views)
+     - 19.5, 8.1, 1.5 mW
      - 19.9, 8.2, 1.5 mW
-     - 40.8, 9.0, 1.5 mW
+     - 23.4, 9.7, 1.5 mW
      - 23.8, 9.9, 1.5 mW
-     - 48.9, 10.8, 1.5 mW
 
 The aims for the standard cells' share, which rests on no SRAM view, are
 21.0 mW or less at 1.0 GHz and 25.0 mW or less at the grade, at TT on the
-workload, and release 1.5 meets both. The SRAM clock gates leave the SRAMs'
+workload, and releases 1.5 and 1.6 meet both. The SRAM clock gates leave the SRAMs'
 fixed 26.0 mW as it is and cut the views' own energy by the duty of their
 accesses. Those SRAM figures and totals are estimates on the
 abstract view, whose energy per edge a compiled SRAM with its enable low

@@ -6,9 +6,11 @@ commit ec7975c, beside the locked copy, with an empty build folder. It built
 the design from synthesis to GDS, closed to the grade's constraints, and
 signed the one database off with `signoff/lambarene_ecp.toml` (1.0 GHz) and
 `signoff/lambarene_ecp_g12.toml` (the grade), each by the command and then
-by every check of the project's own. The release commit is ec7975c. The
-commits after it add the records and documents and change no design, flow
-or constraint file.
+by every check of the project's own. The commits after ec7975c add the
+records and documents and change no design, flow or constraint file. The
+release is commit 2ec3acb, the first that holds the run's own record in
+`runs/signoff.csv`; at ec7975c that file still holds release 1.4's figures,
+so a rebuild of ec7975c fails `record` at the release bars.
 
 Two stops happened on the way, and neither changed an input:
 
