@@ -273,4 +273,12 @@ unless the record says otherwise; before the clock tree they use ideal clocks.
      - +9.5
      - 53 tracks over the adjusted capacity, all with free tracks
      - 0
-     - SIGNOFF PASS, 28 and 28 passed; every project check passed at both grades; starting utilization open; 44,613 cells; standard cells 20.15 and 24.11 mW
+     - SIGNOFF PASS, 28 and 28 passed; every other project check passed at both grades; starting utilization open at 56.7%; 44,613 cells; standard cells 20.15 and 24.11 mW
+   * - `033-release-1.6`
+     - `make signoff` from a clean checkout, one database at 1.0 GHz and at the grade, release bars of both
+     - +111.8 at 1.0 GHz, +28.1 at the grade
+     - 0
+     - +10.2
+     - 3 tracks over the adjusted capacity, all with free tracks
+     - 0
+     - SIGNOFF PASS, 28 and 28 passed; every other project check passed at both grades; starting utilization open at 56.6%; 44,441 cells; standard cells 19.69 and 23.56 mW
